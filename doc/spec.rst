@@ -1,0 +1,535 @@
+Hyrrokkin-MC specification
+==========================
+
+Hyrrokkin-MC is one slice of the motion compensation in an 8K120 frame-rate
+converter. It takes a control grid of motion vectors and two reference frames,
+warps each 16 x 16 output quad by bilinear interpolation of its four corner
+vectors, filters both reference frames at the warped positions and blends them
+into the interpolated frame. Two slices cover the 8K width, so one slice
+produces 3840 x 4320 pixels a frame at two vertically adjacent pixels per core
+clock (2.38 Gpixel/s at 1.188 GHz).
+
+The block is closed flat in ASAP7. The top module is ``hyrrokkin_mc``. Ports,
+registers and the rules that the video hub must follow are in the interface
+document. This document gives the function bit-exactly, the pipeline, the
+resets and the physical plan. The reference model in ``model/`` implements the
+arithmetic below and is the golden source for every expected pixel in the
+testbench.
+
+Main sizes
+----------
+
+=========================  ============================================  ==========================================
+Item                       Value                                         Derivation
+=========================  ============================================  ==========================================
+Lanes (``LANES``)          2                                             output rows per clock
+Core period                841.75 ps (809.39 ps after the ECO)           8K120 pixel clock divided by four
+Quad time                  128 cycles                                    256 pixels over two lanes
+Grid row                   up to 256 nodes (241 at 8K)                   3840 / 16 + 1
+Window                     8 banks of 128 x 64 bits per reference        two slots of 32 x 32 pixels, two a word
+Fill beat                  2 x 2 pixels, at most 256 beats a slot        address: slot, line pair, word column
+Output word                60 bits                                       two 30-bit pixels
+Position                   20 bits signed, 12 fraction bits              window-relative
+Macros                     16 fakeregfile_128x64, 2 fakeram7_256x34      windows, vector buffer
+=========================  ============================================  ==========================================
+
+Only ``LANES = 2`` is built and verified. The lane check below and the 4 x 4
+read patch are written for two lanes.
+
+Data flow
+---------
+
+Vectors enter the vector buffer. Quad setup reads the four corners of the next
+quad, scales them by the frame phase, decides whether the quad is accepted or
+falls back, and hands start positions and steps to the position generators.
+The sequencer issues one pixel pair per cycle. For each reference, the
+address generator turns the two lanes' positions into a 4 x 4 patch of bank
+addresses, the window returns the patch, the tap select picks each lane's
+2 x 2 taps, and the bilinear filter interpolates. The blender mixes the two
+references and the output FIFO drives the pixel port. The hub fills the
+windows through the fill ports and gets a credit for every slot that the
+block frees.
+
+Units
+~~~~~
+
+=====================  ======  ===============================================================
+Unit                   Copies  Function
+=====================  ======  ===============================================================
+``mc_vector_buffer``   1       link skid buffer, two 256 x 34 node rows, row flow control
+``mc_quad_setup``      1       corner scaling, checks, origins and stepping parameters
+``mc_position_gen``    2 x 2   x and y accumulators per reference and lane, occlusion per lane
+``mc_address_gen``     2       patch base, bank addresses, tap selects, weights
+``mc_ref_window``      2       eight 128 x 64 macros, fill decode, slot states, credits
+``mc_tap_select``      2       16:1 select of each lane's four taps, tap registers
+``mc_bilinear``        2 x 2   four-tap filter per component
+``mc_blend``           2       reference mix per lane, rounding and clamp
+``mc_output_fifo``     1       16 words, drives the pixel port
+``mc_sequencer``       1       quad start, issue, slot release
+``mc_ahb_regs``        1       AHB-Lite slave with configuration and status
+``mc_config_sync``     1       commit handshake into the core, status back to hclk
+=====================  ======  ===============================================================
+
+Wrappers hold every macro and special cell: ``mc_sram_1r1w``, ``mc_sram_1rw``,
+``mc_clock_gate`` (ICG with test enable), ``mc_sync`` (two-flop synchronizer)
+and ``mc_reset_sync``.
+
+Frame and quad order
+--------------------
+
+A frame of the slice has ``W`` quads across and ``H`` quad rows (``W = 240``
+and ``H = 270`` at 8K, both programmable for smaller frames). The grid has
+``(W + 1) x (H + 1)`` nodes. Node ``(k, r)`` sits at output pixel
+``(16k, 16r)``. Quad ``(qx, qy)`` has the corner nodes ``(qx, qy)``,
+``(qx+1, qy)``, ``(qx, qy+1)`` and ``(qx+1, qy+1)``, called 00, 10, 01 and 11.
+Quads are processed in raster order, ``q = qy * W + qx``, and quad ``q`` uses
+window slot ``q mod 2`` of both windows. The count ``q`` runs on from frame
+to frame, so slots alternate across frame boundaries too.
+
+Inside a quad the output pixel ``(i, j)``, with column ``i`` and row ``j`` in
+0 to 15, is at output position ``(16 qx + i, 16 qy + j)``. The quad is issued
+as eight row pairs ``m`` = 0 to 7, each of 16 columns ``i`` = 0 to 15. Lane 0
+computes pixel ``(i, 2m)`` and lane 1 pixel ``(i, 2m + 1)`` in the same cycle,
+and they leave together in one output word.
+
+Fixed-point formats
+-------------------
+
+=================  ========================  ==============================================
+Quantity           Format                    Note
+=================  ========================  ==============================================
+Node vector        14 bits signed            unit 1/16 pixel, range -512 to +511.94 pixels
+Occlusion weight   4 bits unsigned           8 is neutral
+Phase ``P``        8 bits unsigned           output time = ``P / 256`` between the frames
+Scaled vector      22 bits signed            unit ``u`` = 1/4096 pixel
+Position           20 bits signed            12 fraction bits, window-relative
+Pixel              3 x 10 bits               component 0 in bits 9:0
+Filter result      14 bits unsigned          10 integer and 4 fraction bits
+=================  ========================  ==============================================
+
+Every shift below is arithmetic (floor for negative values), and all
+arithmetic is exact over the integers unless a width is given.
+
+Quad setup arithmetic
+---------------------
+
+The hub repeats this section bit-exactly to decide which beats it writes, so
+any change here is an interface change. It is evaluated for each reference
+``r``, previous (``prev``) and next (``next``), with the configuration that is
+applied to the quad's frame (phase ``P`` and footprint limit ``L``).
+
+Scaling
+~~~~~~~
+
+The scale is ``s = -P`` for the previous frame and ``s = 256 - P`` for the next
+frame. Each corner vector component ``v`` becomes ``d = v * s``, in units of
+``u``. The product is exact, because 1/16 pixel times 1/256 is 1/4096 pixel.
+
+For each axis the bilinear coefficients are::
+
+    a = d00
+    b = d10 - d00
+    c = d01 - d00
+    e = d11 - d10 - d01 + d00
+
+Stepped position
+~~~~~~~~~~~~~~~~
+
+The absolute position of output pixel ``(i, j)`` in the reference frame, in
+units of ``u``, is::
+
+    Xq = 16 * qx * 4096
+    Yq = 16 * qy * 4096
+
+    px(i, j) = ((16 * (Xq + ax) + j * cx + 8) >> 4)
+             + i * ((2^20 + 16 * bx + j * ex + 128) >> 8)
+
+    py(i, j) = ((16 * (Yq + ay) + j * (2^16 + cy) + 8) >> 4)
+             + i * ((16 * by + j * ey + 128) >> 8)
+
+This is what the position generators compute. The row start carries four
+more fraction bits than the position (unit ``u / 16``), and the column step
+eight more (unit ``u / 256``). Both are rounded once, as shown, so the
+position accumulator itself stays at 20 bits. Compared with the exact
+bilinear value ``16 qx + i + (a + b i/16 + c j/16 + e i j/256) / 4096``, every
+stepped position is within 8 ``u`` (1/512 pixel).
+
+The four corner pixels of the quad are ``K0 = (0, 0)``, ``K1 = (15, 0)``,
+``K2 = (15, 15)`` and ``K3 = (0, 15)``.
+
+Warped box W
+~~~~~~~~~~~~
+
+The warped tap box is found from the corner pixels with a guard of 16 ``u``,
+which covers the stepping error of every inner pixel, so that each tap of
+every pixel lies inside the box::
+
+    wx_lo = (min px(Kn) - 16) >> 12
+    wx_hi = ((max px(Kn) + 16) >> 12) + 1
+    wy_lo = (min py(Kn) - 16) >> 12
+    wy_hi = ((max py(Kn) + 16) >> 12) + 1
+
+W spans ``wx_hi - wx_lo + 1`` columns and ``wy_hi - wy_lo + 1`` lines.
+
+Translated box T
+~~~~~~~~~~~~~~~~
+
+The mean vector is ``m = (d00 + d10 + d01 + d11 + 2) >> 2`` for each axis.
+Translated by it, pixel ``(i, j)`` sits at ``(Xq + mx + 4096 i, Yq + my + 4096
+j)``, and its tap box is always 17 x 17 pixels::
+
+    tx_lo = (Xq + mx) >> 12        tx_hi = tx_lo + 16
+    ty_lo = (Yq + my) >> 12        ty_hi = ty_lo + 16
+
+Checks
+~~~~~~
+
+A quad is accepted when all three checks pass on both references. Otherwise
+it falls back on both references.
+
+Footprint
+    W spans at most ``L`` columns and at most ``L`` lines. ``L`` is the
+    footprint limit register, 17 to 32, and 32 after reset. Because of the
+    guard and the right-hand tap, even an undistorted quad has an 18 x 18 box,
+    so a limit of 17 makes every quad fall back.
+
+Fold-over
+    The corner pixels are taken at 1/16 pixel, ``kn = (px(Kn) >> 8,
+    py(Kn) >> 8)``. With the edges ``en = k(n+1 mod 4) - kn``, each cross
+    product ``zn = en.x * e(n+1).y - en.y * e(n+1).x`` must be greater than
+    zero, for n = 0 to 3. The undistorted quad gives ``zn = 240 * 240``. A
+    quad whose corners are not in clockwise order on the screen (y down), or
+    whose outline is concave or degenerate, fails. Whenever the footprint
+    check passes, every edge component lies in -511 to +511, so the hardware
+    computes this check at 11 bits and its result only matters then.
+
+Lane spread
+    The two lanes of a column are one row apart. For ``i`` = 0 and 15::
+
+        Dx(i) = 16 * cx + i * ex
+        Dy(i) = 2^20 + 16 * cy + i * ey
+
+    must satisfy ``|Dx(i)| <= 2^20 - 4096`` and ``|Dy(i)| <= 2^21 - 4096``.
+    ``Dx / 256`` is the exact lane difference in ``u``, and the stepped lanes
+    differ from it by less than 16 ``u``. A passing quad therefore has lanes
+    whose integer positions differ by at most one column and two lines, so
+    both lanes' 2 x 2 taps lie in one 4 x 4 patch whose left column is even.
+    The check keeps the sign, so a quad turned by 90 or 180 degrees can pass,
+    with lane 1 above or left of lane 0 and negative steps.
+
+Window origin and stepping parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an accepted quad the origin of each reference's window is W's top-left
+pixel ``(wx_lo, wy_lo)`` and the stepping uses the warped coefficients.
+
+A fallback quad uses T's top-left pixel ``(tx_lo, ty_lo)`` as origin and the
+mean vector as a pure translation: ``a = m`` and ``b = c = e = 0`` on both
+axes and both references.
+
+The window-relative position is the absolute one less ``4096 * origin``, and
+the formulas above hold for it with ``Xq + ax`` replaced by ``Xq + ax -
+4096 * ox`` (and the same for y). Every position of an accepted or fallback
+quad lies in ``[0, 32)`` pixels, and every tap column and line in 0 to 31.
+
+Occlusion and blend weight
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The occlusion weight is interpolated exactly, in units of 1/256::
+
+    O(i, j) = (16 - i)(16 - j) o00 + i (16 - j) o10 + (16 - i) j o01 + i j o11
+
+and the blend weight of the next frame, 0 to 256, is::
+
+    alpha = clamp(P + 2 * (O >> 4) - 256, 0, 256)
+
+so a neutral weight of 8 mixes the frames by phase alone, 0 takes the
+previous frame only, and 15 leans toward the next frame. The phase ``P`` is
+the one applied to the quad's frame, and it travels with the quad to the
+blender. Fallback does not change the occlusion weights.
+
+Pixel arithmetic
+----------------
+
+Taps and weights
+~~~~~~~~~~~~~~~~
+
+For a window-relative position ``(x, y)`` the integer tap is ``xi = x >> 12``,
+``yi = y >> 12`` and the fraction is ``fx = (x >> 8) & 15``, ``fy = (y >> 8) &
+15``. The taps are ``t00 = (xi, yi)``, ``t10 = (xi + 1, yi)``, ``t01 = (xi, yi +
+1)`` and ``t11 = (xi + 1, yi + 1)`` with the weights::
+
+    w00 = (16 - fx)(16 - fy)    w10 = fx (16 - fy)
+    w01 = (16 - fx) fy          w11 = fx fy
+
+A tap whose weight is zero may be read from any slot word, because it does not
+change the result.
+
+Bilinear filter
+~~~~~~~~~~~~~~~
+
+For each component ``k`` of 0 to 2::
+
+    F = (w00 t00 + w10 t10 + w01 t01 + w11 t11 + 8) >> 4
+
+``F`` has 10 integer and 4 fraction bits and at most 16368.
+
+Blend
+~~~~~
+
+With ``Fp`` and ``Fn`` from the previous and next frames::
+
+    pixel = min((((256 - alpha) * Fp + alpha * Fn + 2048) >> 12), 1023)
+
+The filter and the blend are each built as one carry-save tree of their
+partial products with one carry-propagate adder at the end, in the manner of
+the regular reduction in "A Regularly Structured Parallel Multiplier with
+Low-power Non-binary-logic Counter Circuits" (VLSI Design, 2001), section 1.
+
+Reference windows
+-----------------
+
+A window holds two slots of 32 x 32 pixels in eight 128 x 64 banks. A 64-bit
+word holds two horizontally adjacent pixels: the left (even column) one in
+bits 29:0 and the right one in 59:30. Bits 63:60 are written as zero. Pixel
+``(x, y)`` of slot ``s`` is in bank ``4c + r``, with ``c = (x >> 1) & 1`` and
+``r = y & 3``, at word address ``{s, y[4:2], x[4:2]}``.
+
+A 4 x 4 patch whose left column ``bx`` is even touches every bank once. The
+patch base of a cycle is ``bx = min(xi0, xi1) & ~1`` and ``by = min(yi0,
+yi1)`` over the two lanes. Bank ``(c, r)`` is read at the patch's column
+``bx + 2((c - (bx >> 1)) mod 2)`` and line ``by + ((r - by) mod 4)``. Columns
+and lines beyond 31 wrap inside the slot. They are never used, because every
+used tap lies inside the window.
+
+Fill
+~~~~
+
+A fill beat carries a 2 x 2 block: slot ``s = addr[8]``, line pair ``p =
+addr[7:4]`` and word column ``cw = addr[3:0]``. Its data holds the pixels
+``(2cw, 2p)``, ``(2cw + 1, 2p)``, ``(2cw, 2p + 1)`` and ``(2cw + 1, 2p + 1)`` in
+bits 29:0, 59:30, 89:60 and 119:90. A beat writes two banks at the same
+address: line ``2p`` into bank ``4 (cw & 1) + 2 (p & 1)`` and line ``2p + 1``
+into the next bank. Slot pixel ``(x, y)`` holds reference pixel ``(ox + x, oy
++ y)`` of that quad's origin.
+
+For each quad and reference the hub writes exactly the beats that cover the
+box, W for an accepted quad and T for a fallback quad, relative to the
+origin: word columns 0 to ``(hi_x - lo_x) >> 1`` and line pairs 0 to ``(hi_y -
+lo_y) >> 1``. A 22 x 22 box takes 121 beats at any alignment and T takes 81.
+The last beat carries ``last``. Beats within a slot may come in any order.
+
+Slot states
+~~~~~~~~~~~
+
+Each slot of each window is FREE, FILLING, FULL or IN_USE. A beat to a FREE
+slot makes it FILLING, a beat with ``last`` makes it FULL, the sequencer makes
+it IN_USE at the quad's first issue and FREE again at the quad's last issue.
+Each release sends a credit on that window's credit port in the next cycle. A
+beat to a FULL or IN_USE slot is dropped and sets the window's overrun flag.
+
+Data written by a beat in the same cycle as the slot's last read is not seen
+by that read, because the macro model returns the old word.
+
+Pipeline
+--------
+
+A pixel pair issued in cycle ``t`` goes through these stages:
+
+=====  =====  ===============================================================
+Cycle  Stage  Work
+=====  =====  ===============================================================
+t      I      issue, the position and occlusion accumulators hold the pixel
+t+1    A      patch base, bank addresses, tap selects, weights, blend weight
+t+2    M      address registers beside the macros drive the macro pins
+t+3    R      macro read (218 ps clock to output), 16:1 tap select, tap registers
+t+4    F1     filter partial products and carry-save tree
+t+5    F2     final add and rounding
+t+6    B1     blend partial products and carry-save tree
+t+7    B2     final add, rounding and clamp, FIFO write
+=====  =====  ===============================================================
+
+The word is in the output FIFO from cycle ``t + 8``. When the FIFO is empty
+it is on ``pix_data`` with ``pix_valid`` high in that same cycle. The FIFO
+holds 16 words, and the sequencer issues only while the FIFO has room for
+every pair in flight, so no stage upstream of the FIFO ever stalls.
+
+A quad starts in the first cycle in which its setup is done, its slot is FULL
+in both windows and the FIFO has room. The block inserts no cycle between
+quads. When the last beat of the later window is on the fill port in cycle
+``c`` and everything else is ready, the quad's first word is on ``pix_data``
+in cycle ``c + 10``: the beat is registered at the end of ``c``, written and
+the slot made FULL at the end of ``c + 1``, and the quad issues in ``c + 2``.
+
+Quad setup prepares quad ``q + 1`` while quad ``q`` is interpolated and needs
+at most 48 cycles once both rows of corner vectors are in the buffer.
+
+Full rate
+~~~~~~~~~
+
+A quad lasts 128 cycles. With slot ``q mod 2`` freed at the last issue of
+quad ``q``, the hub has until quad ``q + 1`` ends to fill quad ``q + 2``. If
+the hub presents the first beat at most 6 cycles after the credit and one beat
+every cycle after that, boxes of up to 22 x 22 (121 beats) run at full rate:
+the last beat is then on the port by cycle 127 after the credit, and the quad
+issues two cycles later. The footprint limit ``L`` can be set to 22 to
+guarantee full rate at the cost of more fallback quads.
+
+Vector buffer
+-------------
+
+Nodes arrive on the vector link in raster order, ``W + 1`` nodes a row with
+the end-of-row flag on the last, ``H + 1`` rows a frame with the
+start-of-frame flag on the first node. Grid rows alternate between the two
+256 x 34 memories in arrival order, across frames too, and node ``k`` is
+stored at address ``k``.
+
+Quad setup reads the corners of quad ``(qx, qy)`` in two cycles: node ``qx``
+of both rows, then node ``qx + 1``. The memories have one port, so a setup read
+wins and a link write waits a cycle.
+
+Let ``d`` be the number of rows that the writer is ahead of quad setup's top
+row, and ``n`` the number of top-row nodes that setup has finished with. A
+link node ``k`` may be written when ``d <= 1``, or ``d = 2`` and ``k < n``.
+Setup may read quad ``(qx, qy)`` when ``d >= 2``, or ``d = 1`` and node
+``qx + 1`` of the bottom row has been written. After reading quad ``qx``,
+``n = qx + 1``, and after the last quad of a row all nodes are released and
+``d`` falls by one, or by two after the last quad row of a frame, whose bottom
+row no later quad uses.
+
+After ``core_rst_n``, and until the block is configured, ``vec_ready`` is low.
+Once configured, the block discards nodes up to the first one that carries
+the start-of-frame flag. A start-of-frame flag on any node but the first of a
+row, or an end-of-row flag on a node other than node ``W``, sets the vector
+framing flag. The buffer keeps its row and node counts as the flags give them.
+
+Configuration and frames
+------------------------
+
+Software writes the phase, grid and limit registers and then writes a frame
+number ``F`` to the commit register. The hclk side copies the registers into
+a committed copy, which has no reset and changes only while no commit is open,
+and raises a request. The core captures the whole copy when it sees the
+request and applies it at the first quad of frame ``F``. It then acknowledges,
+with a result of applied or late. The commit stays busy from the write until
+the acknowledge has been seen and dropped. A commit written while busy gets an
+AHB ERROR response and changes nothing.
+
+The core counts frames as quad setup starts quad (0, 0), which happens up to
+three quads before the frame's first output word. A commit for frame ``F``
+must therefore be captured by the core before quad setup starts that frame,
+or it is late. A frame number
+``F`` is in the past when ``(current - F) mod 2^16`` is 1 to 32767. Such a
+commit is applied at the next frame start, and the result is late.
+
+After ``core_rst_n`` the core is not configured. The first commit that it
+captures is applied at once, sets the frame count to ``F`` and makes the core
+configured. ``vec_ready`` then rises. A commit that is open when the core
+leaves reset is discarded: the core acknowledges it with the result
+discarded and without applying it. Software sees the core reset flag, and
+commits the configuration again for the frame from which the hub restarts.
+
+An ``hresetn`` alone drops the request. A commit that the core has captured
+but not yet applied is then cancelled, so the core keeps the configuration
+that it had.
+
+Resets
+------
+
+Both resets are active low, and every flop has a synchronous reset or none.
+
+``core_rst_n`` may assert at any time. It passes through a two-flop
+synchronizer and two distribution stages, so the core leaves reset four cycles
+after the pin rises. It must be held low for at least 16 core cycles. During
+reset and its tail ``vec_ready``, ``pix_valid`` and both credits are low, and
+fill beats are ignored. The block sends its two initial credits on each credit
+port no earlier than 20 and no later than 24 core cycles after the pin
+rises, so the hub's credit counters, which ``core_rst_n`` also resets, must
+be out of reset within 16 cycles. A core reset restarts the block at the first
+quad of a frame, so the hub's vector and fill sequences and the frame writer
+must restart there too.
+
+``hresetn`` deasserts synchronously to hclk, as AMBA systems provide, and
+resets the AHB slave directly, so the transfer in the first cycle after
+reset is taken. It must be held low for at least 2 hclk cycles. After it, a
+commit stays busy until the core's acknowledge is seen low, which takes two
+to three hclk cycles. Nothing on the core side changes, except that an open
+commit is cancelled as described above.
+
+Each domain can be reset alone while the other runs on. The core's
+configuration status and error flags reach hclk through two-flop
+synchronizers as levels. The commit request and the committed copy reach the
+core through the handshake.
+
+Clocks and modes
+----------------
+
+========  =========  ==================================  =========================================
+Clock     Port       Period                              Logic
+========  =========  ==================================  =========================================
+``core``  core_clk   841.75 ps, 809.39 ps after the ECO  everything but the AHB slave
+``hclk``  hclk       2.5 ns                              AHB slave and its side of the handshake
+========  =========  ==================================  =========================================
+
+The two clocks are asynchronous. The commit handshake (request, acknowledge,
+result and committed copy) and the status levels are the only crossings.
+
+The modes are ``func``, with both clocks at speed, and ``shift``, with both
+clocks at 100 MHz and ``scan_en`` high. Every flop is a scan flop. Chains are
+kept per clock domain: eight core chains and one hclk chain, stitched by
+placement, on ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_en`` drives the
+test enable of every clock gate. The window macros' write clocks are gated by
+each bank pair's write enable and their read clocks by the window's read
+enable, and register groups with a common enable are gated too.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C, 5% OCV) the usable core period is
+841.75 ps less 25.25 ps of setup uncertainty, or 816.5 ps. The macros have
+only a typical view and take a 10% derate, which makes their read 240 ps. The
+R stage therefore has about 550 ps for the read bus, the 16:1 select and the
+tap register's setup.
+
+Fill, vector and credit ports have 40% of the period outside the block and
+60% inside, and the pixel port 50% each. Each of these ports is registered
+next to its pins. The AHB port has 55% of the hclk period outside and 45%
+inside. Hold uses 8 ps of uncertainty at the fast corner.
+
+At 1.2355 GHz the usable period falls to 785.1 ps, 31.4 ps less. The base
+revision therefore repairs setup with about 30 ps of margin and keeps its
+SLVT share near 15%.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 with the long edge south, sized for
+48% utilization of cells and macros over the core. The first estimate is
+6,500 um2 of cells and 5,250 um2 of macros, which gives about 24,500 um2, or
+198 x 124 um. The outline is fixed at RTL freeze from the synthesized area.
+
+All fill, vector, credit and pixel pins are on the south edge, west to east
+in the hub's order: previous-frame fill, next-frame fill, vector link, slot
+credits, pixel output. AHB, clocks, resets and scan are on the west edge. The
+north and east edges have no signal pins.
+
+=============================  ==============================================================
+Region                         Contents
+=============================  ==============================================================
+South-west                     previous-frame window: eight macros in two rows of four, above its fill pins
+South, centre-west             next-frame window, the same, above its fill pins
+Channels and window tops       fill and bank address registers in the pin channels, tap select above each window
+Above the windows              filters, position and address generators between the windows
+South, centre-east             vector buffer macros above the vector pins, quad setup above them
+South-east                     blender and output FIFO above the pixel pins
+North-west                     AHB slave and the configuration handshake
+=============================  ==============================================================
+
+Power
+-----
+
+The supplies are VDD and VSS. M1 and M2 rails follow the rows, M5 and M6
+straps cross the core and the macros' M4 supply pins, and M8 and M9 straps
+carry the block's supply pins. Signals use M1 to M7. Sign-off adds 3 mW to
+each window macro and 0.5 mW to each vector macro on top of their Liberty
+power. The static drop limit is 3% per rail, 21 mV at 0.7 V.
