@@ -299,7 +299,13 @@ def nonaffine_case():
     fixed = {(0, 0): model.Node(0, 0), (1, 0): model.Node(0, 0),
              (0, 1): model.Node(0, 0), (1, 1): model.Node(8, 0)}
     goals = [non_affine(0), non_affine(1), non_affine(0), non_affine(1), non_affine(0), non_affine(1)]
-    return [(config, build_grid(sequence, config, goals, fixed=fixed))]
+    frames = [(config, build_grid(sequence, config, goals, fixed=fixed))]
+
+    # A tall, narrow frame takes the quad row count past eight
+    config = frame_config(1, 0xC0, 1, 10)
+    goals = [non_affine(row % 2) for row in range(10)]
+    frames.append((config, build_grid(sequence, config, goals)))
+    return frames
 
 
 def workload_case():

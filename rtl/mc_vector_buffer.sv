@@ -55,7 +55,7 @@ module mc_vector_buffer (
   logic        pop;
   logic        write_bank;
   logic [7:0]  write_node;
-  logic [7:0]  row_last [2];
+  logic [7:0]  row_last [4];
 
   // Rows against quad setup
   logic [1:0]  rows_ahead;
@@ -63,6 +63,9 @@ module mc_vector_buffer (
   logic [1:0]  rows_released;
   logic [7:0]  nodes_released;
   logic        top_bank;
+  logic [1:0]  top_row;
+  logic [1:0]  bottom_row;
+  logic [1:0]  write_row;
   logic        read_top_bank;
   logic [8:0]  last_node;
   logic        row_check_fail;
@@ -170,12 +173,24 @@ module mc_vector_buffer (
     end
   end
 
+  // Row lengths are kept for four rows, because the writer can finish the
+  // next frame's first row before setup checks the last row of this one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_row <= 2'd0;
+    end else if (write && head_row_end) begin
+      write_row <= write_row + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_last[0] <= 8'd0;
       row_last[1] <= 8'd0;
+      row_last[2] <= 8'd0;
+      row_last[3] <= 8'd0;
     end else if (write && head_row_end) begin
-      row_last[write_bank] <= write_node;
+      row_last[write_row] <= write_node;
     end
   end
 
@@ -189,6 +204,7 @@ module mc_vector_buffer (
       rows_ahead <= 2'd0;
       nodes_released <= 8'd0;
       top_bank <= 1'b0;
+      top_row <= 2'd0;
     end else begin
       // Counts out of range only follow a framing error
       if (rows_ahead_next[3]) begin
@@ -204,6 +220,9 @@ module mc_vector_buffer (
       if (vb_release && vb_row_end && !vb_frame_end) begin
         top_bank <= ~top_bank;
       end
+      if (vb_release && vb_row_end) begin
+        top_row <= top_row + {vb_frame_end, ~vb_frame_end};
+      end
     end
   end
 
@@ -212,8 +231,9 @@ module mc_vector_buffer (
   assign vb_avail = (rows_ahead >= 2'd2) | ((rows_ahead == 2'd1) & ({1'b0, write_node} > last_node));
 
   // Framing checks
-  assign row_check_fail = ({1'b0, row_last[top_bank]} != last_node);
-  assign frame_check_fail = (rows_ahead < 2'd2) | ({1'b0, row_last[~top_bank]} != last_node);
+  assign bottom_row = top_row + 2'd1;
+  assign row_check_fail = ({1'b0, row_last[top_row]} != last_node);
+  assign frame_check_fail = (rows_ahead < 2'd2) | ({1'b0, row_last[bottom_row]} != last_node);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
