@@ -1,0 +1,272 @@
+# Scan flops and chains on the database
+
+proc net_of {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+# The Liberty files have no test_cell data, so each DFFHQN is swapped for the
+# SDFH of the same drive and threshold by hand. SDFH has only QN, as DFFHQN
+# does, so the function is unchanged and the chains invert at every stage.
+proc swap_scan_flops {scan_enable} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+            continue
+        }
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set name [$inst getName]
+        set nets [dict create]
+        foreach pin {CLK D QN} {
+            dict set nets $pin [net_of $inst $pin]
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block $twin $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan findITerm $pin] connect $net
+            }
+        }
+        [$scan findITerm SE] connect $enable_net
+        incr swapped
+    }
+    return $swapped
+}
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set iterm ""
+        foreach pin {CLK A} {
+            if {[set next [$cell findITerm $pin]] ne "NULL"} {
+                set iterm $next
+                break
+            }
+        }
+        if {$iterm eq ""} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Whether a flop takes a signal from another clock or an asynchronous port,
+# within three gates of its D pin (a synchronous reset adds one)
+proc takes_foreign {inst clock async_ports} {
+    set nets [list [list [net_of $inst D] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net depth
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $async_ports} {
+                return 1
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[string match SDFH* [[$driver getMaster] getName]]} {
+                if {[clock_source [$driver findITerm CLK]] ne $clock} {
+                    return 1
+                }
+            } elseif {$depth < 3 && ![[$driver getMaster] isBlock]} {
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend nets [list [$input getNet] [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# The one flop that a flop feeds within three gates and nothing else does, or nothing
+proc single_follower {flop} {
+    set followers {}
+    set nets [list [list [net_of $flop QN] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets item]
+        lassign $item net depth
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            return {}
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] eq "D" && $load ni $followers} {
+                    lappend followers $load
+                }
+            } elseif {$depth < 3 && ![$master isBlock]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [list [$output getNet] [expr {$depth + 1}]]
+                    }
+                }
+            } else {
+                return {}
+            }
+        }
+    }
+    if {[llength $followers] == 1} {
+        return [lindex $followers 0]
+    }
+    return {}
+}
+
+# The net a chain starts from: the scan input's own, or its port buffer's output
+proc scan_input_net {bterm} {
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            return [net_of $buffer Y]
+        }
+    }
+    return $net
+}
+
+# The scan outputs are tied low in the RTL. The chain end takes over the
+# port, or the input of its port buffer, and a tie cell left without loads goes.
+proc connect_scan_output {bterm net} {
+    set old [$bterm getNet]
+    set pin $bterm
+    foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set pin [[$iterm getInst] findITerm A]
+            set old [$pin getNet]
+        }
+    }
+    $pin disconnect
+    $pin connect $net
+    set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0 && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        odb::dbNet_destroy $old
+    }
+}
+
+# Chains by placement, each entry {clock_port scan_inputs scan_outputs}. A
+# synchronizer's first stage is always followed by its second, so no chain
+# ends on it and its output feeds no other flop. Flops that capture held data
+# from the other clock never end a chain either.
+proc stitch_scan_chains {chains async_ports band} {
+    set block [ord::get_db_block]
+    set domains [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+    }
+
+    set report {}
+    foreach chain $chains {
+        lassign $chain clock ins outs
+        if {![dict exists $domains $clock]} {
+            error "no scan flops are clocked from $clock"
+        }
+
+        # Serpentine order
+        set ordered {}
+        foreach inst [dict get $domains $clock] {
+            lassign [$inst getLocation] x y
+            set row [expr {int($y / $band)}]
+            set key [expr {$row % 2 ? -$x : $x}]
+            lappend ordered [list $row $key $inst]
+        }
+        set ordered [lmap item [lsort -integer -index 1 $ordered] {set item}]
+        set ordered [lmap item [lsort -integer -index 0 $ordered] {lindex $item 2}]
+
+        # Synchronizer pairs stay together
+        set follower [dict create]
+        set captures {}
+        foreach inst $ordered {
+            if {[takes_foreign $inst $clock $async_ports]} {
+                set next [single_follower $inst]
+                if {$next eq ""} {
+                    lappend captures $inst
+                } else {
+                    dict set follower $inst $next
+                }
+            }
+        }
+        set seconds [dict values $follower]
+        set sequence {}
+        foreach inst $ordered {
+            if {$inst in $seconds} {
+                continue
+            }
+            lappend sequence $inst
+            if {[dict exists $follower $inst]} {
+                lappend sequence [dict get $follower $inst]
+            }
+        }
+        if {[lindex $sequence end] in $captures} {
+            set sequence [linsert [lrange $sequence 0 end-1] 0 [lindex $sequence end]]
+        }
+
+        # Equal chains, never cut between a first and a second stage
+        set count [llength $ins]
+        set total [llength $sequence]
+        set start 0
+        for {set index 0} {$index < $count} {incr index} {
+            set end [expr {($index + 1) * $total / $count}]
+            while {$end < $total && ([dict exists $follower [lindex $sequence [expr {$end - 1}]]]
+                                     || [lindex $sequence [expr {$end - 1}]] in $captures)} {
+                incr end
+            }
+            set members [lrange $sequence $start [expr {$end - 1}]]
+            set start $end
+
+            set previous [scan_input_net [$block findBTerm [lindex $ins $index]]]
+            foreach inst $members {
+                [$inst findITerm SI] connect $previous
+                set previous [net_of $inst QN]
+            }
+            connect_scan_output [$block findBTerm [lindex $outs $index]] $previous
+            lappend report [list [lindex $ins $index] [lindex $outs $index] $clock [llength $members]]
+        }
+    }
+    return $report
+}
