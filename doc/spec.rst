@@ -63,7 +63,7 @@ Unit                   Copies  Function
 ``mc_ref_window``      2       eight 128 x 64 macros, fill decode, slot states, credits
 ``mc_tap_select``      2       16:1 select of each lane's four taps, tap registers
 ``mc_bilinear``        2 x 2   four-tap filter per component
-``mc_blend``           2       reference mix per lane, rounding and clamp
+``mc_blend``           2       reference mix per lane and rounding
 ``mc_output_fifo``     1       16 words, drives the pixel port
 ``mc_sequencer``       1       quad start, issue, slot release
 ``mc_ahb_regs``        1       AHB-Lite slave with configuration and status
@@ -281,10 +281,24 @@ With ``Fp`` and ``Fn`` from the previous and next frames::
 
     pixel = min((((256 - alpha) * Fp + alpha * Fn + 2048) >> 12), 1023)
 
-The filter and the blend are each built as one carry-save tree of their
-partial products with one carry-propagate adder at the end, in the manner of
-the regular reduction in "A Regularly Structured Parallel Multiplier with
-Low-power Non-binary-logic Counter Circuits" (VLSI Design, 2001), section 1.
+The hardware computes both as linear interpolations, which are equal to the
+sums above over the integers. For a fraction ``f`` of n bits, ``(2^n - f) p +
+f q`` is ``p`` plus one row per bit of ``f``, and each row holds ``q`` where the
+bit is set and ``p`` where it is not, shifted by the bit's weight. So the
+filter is::
+
+    H0 = 16 t00 + fx (t10 - t00)        H1 = 16 t01 + fx (t11 - t01)
+    F  = (16 H0 + fy (H1 - H0) + 8) >> 4
+
+with H0 and H1 registered between F1 and F2, and the blend is the same with
+the 9-bit ``alpha`` (``alpha = 256`` selects ``Fn`` in every row). Each stage
+compresses its select rows in one carry-save tree with one carry-propagate
+adder at the end, in the manner of the regular reduction in "A Regularly
+Structured Parallel Multiplier with Low-power Non-binary-logic Counter
+Circuits" (VLSI Design, 2001), section 1. Rows of 2:1 selects need no sign
+handling and have about a third of the partial products of the four 9-bit
+weights. The final ``min`` never acts, because ``F`` is at most 16368, so the
+hardware has no clamp.
 
 Reference windows
 -----------------
@@ -343,10 +357,10 @@ t      I      issue, the position and occlusion accumulators hold the pixel
 t+1    A      patch base, bank addresses, tap selects, weights, blend weight
 t+2    M      address registers beside the macros drive the macro pins
 t+3    R      macro read (218 ps clock to output), 16:1 tap select, tap registers
-t+4    F1     filter partial products and carry-save tree
-t+5    F2     final add and rounding
-t+6    B1     blend partial products and carry-save tree
-t+7    B2     final add, rounding and clamp, FIFO write
+t+4    F1     horizontal interpolation, carry-save tree and add
+t+5    F2     vertical interpolation and rounding
+t+6    B1     blend select rows and carry-save tree
+t+7    B2     final add and rounding, FIFO write
 =====  =====  ===============================================================
 
 The word is in the output FIFO from cycle ``t + 8``. When the FIFO is empty

@@ -1,21 +1,29 @@
-// Four-tap bilinear filter of one reference and lane. For each component the
-// 36 partial products of tap times weight bit and the rounding constant are
-// reduced by rows of 3:2 counters to a sum and a carry, registered at the end
-// of F1. Stage F2 adds them and drops the four fraction bits of the weights.
+// Four-tap bilinear filter of one reference and lane, computed as two linear
+// interpolations per component. Stage F1 interpolates the top and bottom tap
+// pairs along x, H = (16 - fx) t_left + fx t_right, and stage F2 interpolates
+// the two results along y and drops the four fraction bits. Each
+// interpolation is reduced by 3:2 counters and ends in one carry-propagate add.
+//
+// The interpolations need no multiplier. Because 16 - f = 1 + (15 - f), the
+// sum (16 - f) p + f q is p plus, for each bit of f, one row that holds q
+// where the bit is set and p where it is clear, so every row is a 2:1 select.
 
 module mc_bilinear (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [3:0][29:0]     taps,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][8:0]      weights,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 valid_r,
   output logic [2:0][13:0]     value,
   output logic                 valid_f
 );
 
-  // Weights sum to 256, so every sum fits in 18 bits
+  // Trees 0 and 1 are the top and bottom tap rows in F1, tree 2 the column in
+  // F2. Results stay below 2^18, and the F1 results below 2^14.
   localparam int WIDTH = 18;
-  localparam int TERMS = 37;
+  localparam int TERMS = 6;
   localparam logic [WIDTH-1:0] ROUNDING = 18'd8;
 
   function automatic int rows_after(int levels);
@@ -41,61 +49,95 @@ module mc_bilinear (
 
   localparam int LEVELS = level_count();
 
-  logic [2:0][WIDTH-1:0] sum_f1;
-  logic [2:0][WIDTH-1:0] carry_f1;
-  logic                  valid_f1;
+  logic [3:0] fraction_x;
+  logic [3:0] fraction_y;
+  logic [3:0] fraction_y_f1;
+  logic       valid_f1;
 
-  for (genvar component = 0; component < 3; component++) begin : component_tree
-    for (genvar level = 0; level <= LEVELS; level++) begin : tree_level
-      localparam int ROWS = rows_after(level);
+  // Fractions from the weights. The two right-hand weights add up to 16 fx.
+  // Their low nibbles are both zero or add up to 16, so the carry into bit 4
+  // is set exactly when either low nibble is nonzero.
+  assign fraction_x = weights[1][7:4] + weights[3][7:4] + {3'd0, |weights[1][3:0]};
+  assign fraction_y = weights[2][7:4] + weights[3][7:4] + {3'd0, |weights[2][3:0]};
 
-      logic [ROWS-1:0][WIDTH-1:0] row;
+  always_ff @(posedge clk) begin
+    fraction_y_f1 <= fraction_y;
+  end
 
-      if (level == 0) begin : products
-        for (genvar tap = 0; tap < 4; tap++) begin : tap_rows
-          logic [WIDTH-1:0] pixel;
+  for (genvar component = 0; component < 3; component++) begin : component_filter
+    logic [1:0][13:0]      row_value_f1;
+    logic [2:0][WIDTH-1:0] total;
 
-          assign pixel = {8'd0, taps[tap][10*component+:10]};
+    for (genvar tree = 0; tree < 3; tree++) begin : interpolation
+      logic [3:0]       fraction;
+      logic [13:0]      start_value;
+      logic [13:0]      end_value;
+      logic [WIDTH-1:0] constant;
 
-          for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : weight_bit
-            assign row[9*tap+bit_index] = weights[tap][bit_index] ? (pixel << bit_index) : '0;
+      // Operands
+      if (tree < 2) begin : horizontal
+        assign fraction = fraction_x;
+        assign start_value = {4'd0, taps[2*tree][10*component+:10]};
+        assign end_value = {4'd0, taps[2*tree+1][10*component+:10]};
+        assign constant = '0;
+      end else begin : vertical
+        assign fraction = fraction_y_f1;
+        assign start_value = row_value_f1[0];
+        assign end_value = row_value_f1[1];
+        assign constant = ROUNDING;
+      end
+
+      for (genvar level = 0; level <= LEVELS; level++) begin : tree_level
+        localparam int ROWS = rows_after(level);
+
+        logic [ROWS-1:0][WIDTH-1:0] row;
+
+        if (level == 0) begin : selects
+          for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : fraction_bit
+            logic [13:0] selected;
+
+            assign selected = fraction[bit_index] ? end_value : start_value;
+            assign row[bit_index] = {4'd0, selected} << bit_index;
+          end
+
+          assign row[4] = {4'd0, start_value};
+          assign row[5] = constant;
+        end else begin : counters
+          localparam int INPUTS = rows_after(level - 1);
+          localparam int GROUPS = INPUTS / 3;
+
+          for (genvar group = 0; group < GROUPS; group++) begin : counter_row
+            logic [WIDTH-1:0] a;
+            logic [WIDTH-1:0] b;
+            logic [WIDTH-1:0] c;
+            logic [WIDTH-1:0] majority;
+
+            assign a = tree_level[level-1].row[3*group];
+            assign b = tree_level[level-1].row[3*group+1];
+            assign c = tree_level[level-1].row[3*group+2];
+            assign majority = (a & b) | (a & c) | (b & c);
+            assign row[2*group] = a ^ b ^ c;
+            assign row[2*group+1] = majority << 1;
+          end
+
+          for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : pass_row
+            assign row[2*GROUPS+rest] = tree_level[level-1].row[3*GROUPS+rest];
           end
         end
-
-        assign row[TERMS-1] = ROUNDING;
-      end else begin : counters
-        localparam int INPUTS = rows_after(level - 1);
-        localparam int GROUPS = INPUTS / 3;
-
-        for (genvar group = 0; group < GROUPS; group++) begin : counter_row
-          logic [WIDTH-1:0] a;
-          logic [WIDTH-1:0] b;
-          logic [WIDTH-1:0] c;
-          logic [WIDTH-1:0] majority;
-
-          assign a = tree_level[level-1].row[3*group];
-          assign b = tree_level[level-1].row[3*group+1];
-          assign c = tree_level[level-1].row[3*group+2];
-          assign majority = (a & b) | (a & c) | (b & c);
-          assign row[2*group] = a ^ b ^ c;
-          assign row[2*group+1] = majority << 1;
-        end
-
-        for (genvar rest = 0; rest < INPUTS % 3; rest++) begin : pass_row
-          assign row[2*GROUPS+rest] = tree_level[level-1].row[3*GROUPS+rest];
-        end
       end
+
+      assign total[tree] = tree_level[LEVELS].row[0] + tree_level[LEVELS].row[1];
     end
 
     // Stage F1 register
     always_ff @(posedge clk) begin
-      sum_f1[component] <= tree_level[LEVELS].row[0];
-      carry_f1[component] <= tree_level[LEVELS].row[1];
+      row_value_f1[0] <= total[0][13:0];
+      row_value_f1[1] <= total[1][13:0];
     end
 
-    // Stage F2 final add
+    // Stage F2 register
     always_ff @(posedge clk) begin
-      value[component] <= 14'((sum_f1[component] + carry_f1[component]) >> 4);
+      value[component] <= total[2][17:4];
     end
   end
 

@@ -1,8 +1,12 @@
 // Blend of the two references for one lane. The blend weight is formed in
 // stage A from the quad's phase and the pixel's occlusion weight and is
-// delayed to meet the filter results. Stage B1 reduces the partial products of
-// both weighted values and the rounding constant to a sum and a carry, and
-// stage B2 adds them, rounds and clamps, for the FIFO to register.
+// delayed to meet the filter results. Stage B1 reduces the weighted sum and
+// the rounding constant to a sum and a carry, and stage B2 adds them and
+// rounds, for the FIFO to register.
+//
+// The weighted sum needs no multiplier. For alpha below 256 it is Fp plus,
+// for each bit of alpha, one row that holds Fn where the bit is set and Fp
+// where it is clear. For alpha of 256 all nine rows hold Fn.
 
 module mc_blend (
   input  logic             clk,
@@ -20,10 +24,11 @@ module mc_blend (
   output logic             valid_b
 );
 
-  // Products reach 256 x 16383, so the sum needs 23 bits
-  localparam int WIDTH = 23;
-  localparam int TERMS = 19;
-  localparam logic [WIDTH-1:0] ROUNDING = 23'd2048;
+  // Filter results are at most 16368, so the rounded sum stays below 2^22 and
+  // its top ten bits never need the clamp to 1023
+  localparam int WIDTH = 22;
+  localparam int TERMS = 10;
+  localparam logic [WIDTH-1:0] ROUNDING = 22'd2048;
 
   function automatic int rows_after(int levels);
     int rows;
@@ -57,8 +62,8 @@ module mc_blend (
   logic [8:0]       alpha_m;
   logic [8:0]       alpha_r;
   logic [8:0]       alpha_f1;
-  logic [8:0]       alpha_f2;
-  logic [8:0]       beta_f2;
+  logic [7:0]       select_f2;
+  logic             all_next_f2;
 
   logic [2:0][WIDTH-1:0] sum_b1;
   logic [2:0][WIDTH-1:0] carry_b1;
@@ -95,8 +100,8 @@ module mc_blend (
     alpha_m <= alpha_a;
     alpha_r <= alpha_m;
     alpha_f1 <= alpha_r;
-    alpha_f2 <= alpha_f1;
-    beta_f2 <= 9'd256 - alpha_f1;
+    select_f2 <= alpha_f1[7:0] | {8{alpha_f1[8]}};
+    all_next_f2 <= alpha_f1[8];
   end
 
   for (genvar component = 0; component < 3; component++) begin : component_tree
@@ -105,18 +110,19 @@ module mc_blend (
 
       logic [ROWS-1:0][WIDTH-1:0] row;
 
-      if (level == 0) begin : products
-        logic [WIDTH-1:0] filtered_prev;
-        logic [WIDTH-1:0] filtered_next;
+      if (level == 0) begin : selects
+        logic [13:0] base;
 
-        assign filtered_prev = {9'd0, value_prev[component]};
-        assign filtered_next = {9'd0, value_next[component]};
+        assign base = all_next_f2 ? value_next[component] : value_prev[component];
 
-        for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : weight_bit
-          assign row[bit_index] = beta_f2[bit_index] ? (filtered_prev << bit_index) : '0;
-          assign row[9+bit_index] = alpha_f2[bit_index] ? (filtered_next << bit_index) : '0;
+        for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : weight_bit
+          logic [13:0] selected;
+
+          assign selected = select_f2[bit_index] ? value_next[component] : value_prev[component];
+          assign row[bit_index] = {8'd0, selected} << bit_index;
         end
 
+        assign row[8] = {8'd0, base};
         assign row[TERMS-1] = ROUNDING;
       end else begin : counters
         localparam int INPUTS = rows_after(level - 1);
@@ -148,11 +154,8 @@ module mc_blend (
       carry_b1[component] <= tree_level[LEVELS].row[1];
     end
 
-    // Stage B2 final add, round and clamp
-    logic [10:0] rounded;
-
-    assign rounded = 11'((sum_b1[component] + carry_b1[component]) >> 12);
-    assign pixel[10*component+:10] = rounded[10] ? 10'd1023 : rounded[9:0];
+    // Stage B2 final add and round
+    assign pixel[10*component+:10] = 10'((sum_b1[component] + carry_b1[component]) >> 12);
   end
 
   always_ff @(posedge clk) begin

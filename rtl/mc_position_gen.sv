@@ -1,9 +1,11 @@
 // Position accumulator of one reference and lane. The position steps by the
 // column step on every issue and jumps to the next row pair's start after
 // column 15. Row starts and column steps are kept with their rounding bias
-// added and a row pair ahead, so the one-cycle path is a 20-bit add and a mux.
-// Instances with OCCLUSION set also step the quad's occlusion weight exactly
-// and hold its phase.
+// added in ahead registers, which step to the next row pair at column 0, so
+// the one-cycle path is a 20-bit add and a mux. The next quad's bundle is
+// copied unchanged on pg_load_next and biased on the way into the current
+// registers at pg_advance. Instances with OCCLUSION set also step the quad's
+// occlusion weight exactly and hold its phase.
 
 module mc_position_gen #(
   parameter bit OCCLUSION = 1'b0
@@ -41,15 +43,24 @@ module mc_position_gen #(
   localparam logic [23:0] ROW_BIAS = 24'd8;
   localparam logic [25:0] COL_BIAS = 26'd128;
 
+  logic first_column;
   logic row_change;
+  logic row_end;
   logic load_clk;
   logic advance_clk;
+  logic ahead_clk;
   logic row_clk;
   logic pos_clk;
 
   logic [1:0][19:0] position;
 
+  assign first_column = issue && (issue_col == 4'd0);
   assign row_change = issue && (issue_col == 4'd15);
+
+  // The position registers are clocked only on an advance or an issue, so
+  // below the advance the column alone tells a row change. Their selects then
+  // come from registers and do not wait for the issue.
+  assign row_end = (issue_col == 4'd15);
 
   // Clock gates. The accumulators hold data only, so they have no reset.
   mc_clock_gate u_load_gate (
@@ -64,6 +75,13 @@ module mc_position_gen #(
     .enable      (pg_advance),
     .test_enable (scan_en),
     .gclk        (advance_clk)
+  );
+
+  mc_clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (pg_advance || first_column),
+    .test_enable (scan_en),
+    .gclk        (ahead_clk)
   );
 
   mc_clock_gate u_row_gate (
@@ -83,13 +101,9 @@ module mc_position_gen #(
   for (genvar axis = 0; axis < 2; axis++) begin : axis_step
     logic [23:0] row_biased;
     logic [25:0] col_biased;
-    logic [23:0] row_pair_step_in;
-    logic [25:0] col_pair_step_in;
 
-    logic [19:0] next_pos;
-    logic [17:0] next_column_step;
-    logic [23:0] next_row_ahead;
-    logic [25:0] next_col_ahead;
+    logic [23:0] next_row_start;
+    logic [25:0] next_col_start;
     logic [23:0] next_row_pair_step;
     logic [25:0] next_col_pair_step;
 
@@ -99,20 +113,16 @@ module mc_position_gen #(
     logic [23:0] row_pair_step;
     logic [25:0] col_pair_step;
 
-    // Next quad, biased and one row pair ahead
-    assign col_pair_step_in = {setup_col_step[axis][23], setup_col_step[axis], 1'b0};
-    assign row_pair_step_in = {setup_row_step[axis][22:0], 1'b0};
-    assign row_biased = setup_row_start[axis] + ROW_BIAS;
-    assign col_biased = setup_col_start[axis] + COL_BIAS;
-
+    // Next quad, as loaded
     always_ff @(posedge load_clk) begin
-      next_pos <= row_biased[23:4];
-      next_column_step <= col_biased[25:8];
-      next_row_ahead <= row_biased + row_pair_step_in;
-      next_col_ahead <= col_biased + col_pair_step_in;
-      next_row_pair_step <= row_pair_step_in;
-      next_col_pair_step <= col_pair_step_in;
+      next_row_start <= setup_row_start[axis];
+      next_col_start <= setup_col_start[axis];
+      next_row_pair_step <= {setup_row_step[axis][22:0], 1'b0};
+      next_col_pair_step <= {setup_col_step[axis][23], setup_col_step[axis], 1'b0};
     end
+
+    assign row_biased = next_row_start + ROW_BIAS;
+    assign col_biased = next_col_start + COL_BIAS;
 
     // Steps per row pair
     always_ff @(posedge advance_clk) begin
@@ -120,24 +130,32 @@ module mc_position_gen #(
       col_pair_step <= next_col_pair_step;
     end
 
-    // Row pair
-    always_ff @(posedge row_clk) begin
+    // Row pair starts, from the first pair after an advance and from the next
+    // pair after column 0
+    always_ff @(posedge ahead_clk) begin
       if (pg_advance) begin
-        column_step <= next_column_step;
-        row_ahead <= next_row_ahead;
-        col_ahead <= next_col_ahead;
+        row_ahead <= row_biased;
+        col_ahead <= col_biased;
       end else begin
-        column_step <= col_ahead[25:8];
         row_ahead <= row_ahead + row_pair_step;
         col_ahead <= col_ahead + col_pair_step;
+      end
+    end
+
+    // Column step
+    always_ff @(posedge row_clk) begin
+      if (pg_advance) begin
+        column_step <= col_biased[25:8];
+      end else begin
+        column_step <= col_ahead[25:8];
       end
     end
 
     // Position
     always_ff @(posedge pos_clk) begin
       if (pg_advance) begin
-        position[axis] <= next_pos;
-      end else if (row_change) begin
+        position[axis] <= row_biased[23:4];
+      end else if (row_end) begin
         position[axis] <= row_ahead[23:4];
       end else begin
         position[axis] <= position[axis] + {{2{column_step[17]}}, column_step};
@@ -149,14 +167,8 @@ module mc_position_gen #(
   assign pos_y = position[1];
 
   if (OCCLUSION) begin : occlusion_step
-    logic [11:0] occ_col_start_in;
-    logic [11:0] occ_row_pair_step_in;
-    logic [11:0] occ_col_pair_step_in;
-
     logic [11:0] next_occ;
     logic [11:0] next_occ_column_step;
-    logic [11:0] next_occ_row_ahead;
-    logic [11:0] next_occ_col_ahead;
     logic [11:0] next_occ_row_pair_step;
     logic [11:0] next_occ_col_pair_step;
     logic [7:0]  next_phase;
@@ -170,17 +182,11 @@ module mc_position_gen #(
     logic [11:0] occ_value;
 
     // The weight stays within 0 to 3840, so every sum is taken modulo 4096
-    assign occ_col_start_in = {setup_occ_col_start[10], setup_occ_col_start};
-    assign occ_row_pair_step_in = {setup_occ_row_step[9], setup_occ_row_step, 1'b0};
-    assign occ_col_pair_step_in = {{5{setup_occ_col_step[5]}}, setup_occ_col_step, 1'b0};
-
     always_ff @(posedge load_clk) begin
       next_occ <= setup_occ_row_start;
-      next_occ_column_step <= occ_col_start_in;
-      next_occ_row_ahead <= setup_occ_row_start + occ_row_pair_step_in;
-      next_occ_col_ahead <= occ_col_start_in + occ_col_pair_step_in;
-      next_occ_row_pair_step <= occ_row_pair_step_in;
-      next_occ_col_pair_step <= occ_col_pair_step_in;
+      next_occ_column_step <= {setup_occ_col_start[10], setup_occ_col_start};
+      next_occ_row_pair_step <= {setup_occ_row_step[9], setup_occ_row_step, 1'b0};
+      next_occ_col_pair_step <= {{5{setup_occ_col_step[5]}}, setup_occ_col_step, 1'b0};
       next_phase <= setup_phase;
     end
 
@@ -190,22 +196,28 @@ module mc_position_gen #(
       occ_phase <= next_phase;
     end
 
+    always_ff @(posedge ahead_clk) begin
+      if (pg_advance) begin
+        occ_row_ahead <= next_occ;
+        occ_col_ahead <= next_occ_column_step;
+      end else begin
+        occ_row_ahead <= occ_row_ahead + occ_row_pair_step;
+        occ_col_ahead <= occ_col_ahead + occ_col_pair_step;
+      end
+    end
+
     always_ff @(posedge row_clk) begin
       if (pg_advance) begin
         occ_column_step <= next_occ_column_step;
-        occ_row_ahead <= next_occ_row_ahead;
-        occ_col_ahead <= next_occ_col_ahead;
       end else begin
         occ_column_step <= occ_col_ahead;
-        occ_row_ahead <= occ_row_ahead + occ_row_pair_step;
-        occ_col_ahead <= occ_col_ahead + occ_col_pair_step;
       end
     end
 
     always_ff @(posedge pos_clk) begin
       if (pg_advance) begin
         occ_value <= next_occ;
-      end else if (row_change) begin
+      end else if (row_end) begin
         occ_value <= occ_row_ahead;
       end else begin
         occ_value <= occ_value + occ_column_step;

@@ -53,10 +53,11 @@ module mc_sequencer (
   assign slot_release = issue & last;
   assign slot_index = slot;
 
-  // Bundle hand-over
+  // Bundle hand-over. The last issue of a quad never waits for the slots,
+  // so the advance is decoded from registers only.
   assign setup_take = setup_valid & ~loaded;
   assign pg_load_next = setup_take;
-  assign pg_advance = loaded & (~current | (issue & last));
+  assign pg_advance = loaded & (~current | (room & last));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
