@@ -305,6 +305,11 @@ def nonaffine_case():
     config = frame_config(1, 0xC0, 1, 10)
     goals = [non_affine(row % 2) for row in range(10)]
     frames.append((config, build_grid(sequence, config, goals)))
+
+    # A later frame with another phase shows a frame count that slipped
+    config = frame_config(2, 0x30, 3, 2)
+    goals = [non_affine(quad % 2) for quad in range(6)]
+    frames.append((config, build_grid(sequence, config, goals)))
     return frames
 
 
