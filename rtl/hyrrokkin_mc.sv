@@ -126,13 +126,13 @@ module hyrrokkin_mc #(
   logic [1:0]                        credit;
   logic [1:0][7:0][6:0]              bank_addr;
   logic [1:0][1:0][3:0][3:0]         tap_sel;
-  logic [1:0][1:0][3:0][8:0]         tap_weight;
+  logic [1:0][1:0][1:0][3:0]         tap_fraction;
   logic [1:0]                        valid_a;
   logic [1:0][7:0][63:0]             bank_data;
   logic [1:0][1:0]                   slot_full;
   logic [1:0]                        overrun;
   logic [1:0][1:0][3:0][29:0]        taps;
-  logic [1:0][1:0][3:0][8:0]         weights;
+  logic [1:0][1:0][1:0][3:0]         fractions;
   logic [1:0]                        valid_r;
   logic [1:0][1:0][2:0][13:0]        value;
   logic [1:0][29:0]                  pixel;
@@ -370,7 +370,7 @@ module hyrrokkin_mc #(
       .pos_y      (pos_y[ref_index]),
       .bank_addr  (bank_addr[ref_index]),
       .tap_sel    (tap_sel[ref_index]),
-      .tap_weight (tap_weight[ref_index]),
+      .tap_fraction (tap_fraction[ref_index]),
       .valid_a    (valid_a[ref_index])
     );
 
@@ -398,10 +398,10 @@ module hyrrokkin_mc #(
       .rst_n      (rst_n),
       .bank_data  (bank_data[ref_index]),
       .tap_sel    (tap_sel[ref_index]),
-      .tap_weight (tap_weight[ref_index]),
+      .tap_fraction (tap_fraction[ref_index]),
       .valid_a    (valid_a[ref_index]),
       .taps       (taps[ref_index]),
-      .weights    (weights[ref_index]),
+      .fractions  (fractions[ref_index]),
       .valid_r    (valid_r[ref_index])
     );
 
@@ -410,7 +410,7 @@ module hyrrokkin_mc #(
         .clk     (core_clk),
         .rst_n   (rst_n),
         .taps    (taps[ref_index][filter_lane]),
-        .weights (weights[ref_index][filter_lane]),
+        .fractions (fractions[ref_index][filter_lane]),
         .valid_r (valid_r[ref_index]),
         .value   (value[ref_index][filter_lane]),
         .valid_f (valid_f[ref_index][filter_lane])

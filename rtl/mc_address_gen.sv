@@ -1,7 +1,7 @@
 // Address generator of one reference. In stage I it finds the 4 x 4 patch
 // that holds both lanes' taps, from the even column at or left of the smaller
 // x and the smaller y. In stage A it forms each bank's word address, the bank
-// and half of every tap and the bilinear weights. Every bank has its own
+// and half of every tap and the bilinear fractions. Every bank has its own
 // address register so that the register can be placed beside its macro pair.
 
 module mc_address_gen (
@@ -15,7 +15,7 @@ module mc_address_gen (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0][6:0]         bank_addr,
   output logic [1:0][3:0][3:0]    tap_sel,
-  output logic [1:0][3:0][8:0]    tap_weight,
+  output logic [1:0][1:0][3:0]    tap_fraction,
   output logic                    valid_a
 );
 
@@ -90,32 +90,21 @@ module mc_address_gen (
     end
   end
 
-  // Tap selects and weights, taps in the order t00, t10, t01, t11
+  // Tap selects, taps in the order t00, t10, t01, t11, and fractions
   for (genvar lane = 0; lane < 2; lane++) begin : lane_select
     logic [1:0] column_right;
     logic [1:0] line_below;
-    logic [8:0] weight_left;
-    logic [8:0] weight_right;
-    logic [8:0] weight_top;
-    logic [8:0] weight_bottom;
 
     assign column_right = column_i[lane] + 2'd1;
     assign line_below = line_i[lane] + 2'd1;
-
-    assign weight_left = 9'd16 - {5'd0, fraction_x_i[lane]};
-    assign weight_right = {5'd0, fraction_x_i[lane]};
-    assign weight_top = 9'd16 - {5'd0, fraction_y_i[lane]};
-    assign weight_bottom = {5'd0, fraction_y_i[lane]};
 
     always_ff @(posedge clk) begin
       tap_sel[lane][0] <= {column_i[lane][1], line_i[lane], column_i[lane][0]};
       tap_sel[lane][1] <= {column_right[1], line_i[lane], column_right[0]};
       tap_sel[lane][2] <= {column_i[lane][1], line_below, column_i[lane][0]};
       tap_sel[lane][3] <= {column_right[1], line_below, column_right[0]};
-      tap_weight[lane][0] <= weight_left * weight_top;
-      tap_weight[lane][1] <= weight_right * weight_top;
-      tap_weight[lane][2] <= weight_left * weight_bottom;
-      tap_weight[lane][3] <= weight_right * weight_bottom;
+      tap_fraction[lane][0] <= fraction_x_i[lane];
+      tap_fraction[lane][1] <= fraction_y_i[lane];
     end
   end
 

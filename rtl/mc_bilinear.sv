@@ -12,9 +12,7 @@ module mc_bilinear (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic [3:0][29:0]     taps,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0][8:0]      weights,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0][3:0]      fractions,
   input  logic                 valid_r,
   output logic [2:0][13:0]     value,
   output logic                 valid_f
@@ -54,11 +52,8 @@ module mc_bilinear (
   logic [3:0] fraction_y_f1;
   logic       valid_f1;
 
-  // Fractions from the weights. The two right-hand weights add up to 16 fx.
-  // Their low nibbles are both zero or add up to 16, so the carry into bit 4
-  // is set exactly when either low nibble is nonzero.
-  assign fraction_x = weights[1][7:4] + weights[3][7:4] + {3'd0, |weights[1][3:0]};
-  assign fraction_y = weights[2][7:4] + weights[3][7:4] + {3'd0, |weights[2][3:0]};
+  assign fraction_x = fractions[0];
+  assign fraction_y = fractions[1];
 
   always_ff @(posedge clk) begin
     fraction_y_f1 <= fraction_y;

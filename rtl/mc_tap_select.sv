@@ -9,16 +9,16 @@ module mc_tap_select (
   input  logic [7:0][63:0]      bank_data,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0][3:0][3:0]  tap_sel,
-  input  logic [1:0][3:0][8:0]  tap_weight,
+  input  logic [1:0][1:0][3:0]  tap_fraction,
   input  logic                  valid_a,
   output logic [1:0][3:0][29:0] taps,
-  output logic [1:0][3:0][8:0]  weights,
+  output logic [1:0][1:0][3:0]  fractions,
   output logic                  valid_r
 );
 
   logic                  valid_m;
   logic [1:0][3:0][15:0] select_m;
-  logic [1:0][3:0][8:0]  weight_m;
+  logic [1:0][1:0][3:0]  fraction_m;
   logic [15:0][29:0]     patch;
 
   // Stage M
@@ -39,7 +39,7 @@ module mc_tap_select (
   end
 
   always_ff @(posedge clk) begin
-    weight_m <= tap_weight;
+    fraction_m <= tap_fraction;
   end
 
   // Patch pixels, indexed by bank and half
@@ -72,7 +72,7 @@ module mc_tap_select (
   end
 
   always_ff @(posedge clk) begin
-    weights <= weight_m;
+    fractions <= fraction_m;
   end
 
   always_ff @(posedge clk) begin
