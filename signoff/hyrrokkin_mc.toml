@@ -82,5 +82,46 @@ output_pct = [0, 50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word-addressed, every access is taken as a word, SEQ and NONSEQ are alike, and no register has a field above bit 24"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has a field above bit 24, and the ID register's constant bits there are zero"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.sample"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.request", "u_config.acknowledge"]
+reason = "four-phase commit handshake, each direction through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_configured", "g_reference[*].u_window.overrun", "u_vectors.framing_error", "rst_n"]
+reason = "quasi-static core status levels read by software through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.committed"]
+to = ["u_config.captured"]
+reason = "the committed copy changes only while no commit is open and is captured when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.result_late", "u_config.result_discarded"]
+to = ["u_config.status_late", "u_config.status_discarded"]
+reason = "the result is held while the acknowledge is high and captured when the synchronized acknowledge is seen"
+
 [power]
 workload = "test=workload"
