@@ -400,7 +400,9 @@ stored at address ``k``.
 
 Quad setup reads the corners of quad ``(qx, qy)`` in two cycles: node ``qx``
 of both rows, then node ``qx + 1``. The memories have one port, so a setup read
-wins and a link write waits a cycle.
+wins and a link write waits a cycle. The link buffer has two entries behind a
+registered ``vec_ready``, so it takes at most two nodes in three cycles, far
+more than the grid needs (``W + 1`` nodes a quad row).
 
 Let ``d`` be the number of rows that the writer is ahead of quad setup's top
 row, and ``n`` the number of top-row nodes that setup has finished with. A

@@ -45,9 +45,11 @@ Runs
 Run                 Case         What it shows
 ==================  ===========  ===================================================================
 ``workload``        workload     32 quads with boxes up to 22 x 22 at all alignments, hub at full
-                                 speed, output always ready; prints ``FIGURE pixels_per_clock``
+                                 speed, output always ready; prints ``FIGURE pixels_per_clock``;
+                                 the first two grid rows taken within 4 (W + 1) + 2 W cycles
 ``basic``           basic        warped, fallback and fold-over quads, each check failing on one
-                                 reference only, and the 21 x 21 shear quad of the second review
+                                 reference only, and the 21 x 21 shear quad of the second review;
+                                 some quads' first beat in the cycle of its credit
 ``phase``           phase        phase and limit change every frame, commits swept over -3 to +3
                                  cycles around a frame's first output word
 ``poison``          basic        every word outside a quad's box poisoned before its beats (R2)
@@ -74,14 +76,14 @@ Known gaps
 These were found while writing and running the bench and are not covered
 yet.
 
-* A fill beat in the same cycle as the credit pulse is not sent, because the
-  hub model answers a credit one cycle later at the earliest.
 * The ``phase`` sweep is placed around each frame's first output word, not
   around quad setup's frame start, which comes up to three quads earlier.
 * ``ahb_reset`` does not sweep the acknowledge phase of a commit that waits
   for its frame.
 * A misplaced end-of-row flag is not sent.
-* The mutant run at commit 5afc346 leaves one survivor: quad setup's vector
-  read enable stuck at 1 during its whole sequence. The extra reads only
-  delay link writes, and no run measures the link's rate. A check of the time
-  the link takes to accept the first two rows of a frame would catch it.
+* The link rate check allows one node every two cycles and a setup read of
+  every quad of the first row, so it is loose. It catches a setup that holds
+  the buffer for 40 cycles only because the workload grid is eight quads wide.
+* The collision of a beat's write with the freed quad's last read is seen
+  only through the output, so it rests on the macro model's read-before-write
+  rule.

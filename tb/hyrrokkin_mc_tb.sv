@@ -180,6 +180,11 @@ module hyrrokkin_mc_tb;
   int last_progress_cycle = 0;
   int last_progress_index = 0;
 
+  // Cycles in which the core took vector nodes, counted from each core reset
+  localparam int LINK_LOG = 512;
+  int link_taken = 0;
+  int link_cycle [0:LINK_LOG-1];
+
   initial begin
     initial_credits[0] = 0;
     initial_credits[1] = 0;
@@ -617,6 +622,29 @@ module hyrrokkin_mc_tb;
     finish_case(0, 0, 0, 0);
   endtask
 
+  // Link rate over the first two grid rows after configuration, with nodes sent back to back.
+  // We allow one node every second cycle, and two blocked cycles for each quad that setup
+  // reads meanwhile. Only the W quads of the first quad row can be read before row 2 comes,
+  // so the 2(W + 1) nodes take at most 4(W + 1) + 2W cycles, 52 at W = 8. A setup that holds
+  // the buffer for about 40 cycles of even one quad goes past that at this W.
+  task automatic check_link_rate();
+    int nodes;
+    int quads;
+    int span;
+    int bound;
+    nodes = 2 * (frame_width(0) + 1);
+    quads = frame_width(0);
+    if (link_taken < nodes) begin
+      fail($sformatf("vector link took only %0d nodes", link_taken));
+      return;
+    end
+    span = link_cycle[nodes - 1] - link_cycle[0] + 1;
+    bound = 2 * nodes + 2 * quads;
+    $display("workload: vector link took the first %0d nodes in %0d cycles, bound %0d", nodes, span, bound);
+    if (span > bound)
+      fail($sformatf("vector link took %0d cycles for the first two grid rows, at most %0d allowed", span, bound));
+  endtask
+
   task automatic run_workload();
     int first;
     int last;
@@ -628,6 +656,14 @@ module hyrrokkin_mc_tb;
     $display("workload: %0d words from cycle %0d to %0d", word_total, first, last);
     $display("FIGURE pixels_per_clock %0.4f", 2.0 * words_per_clock);
     $display("FIGURE lanes 2");
+    check_link_rate();
+  endtask
+
+  task automatic run_basic();
+    run_standard();
+    $display("basic: %0d fill beats went out in the cycle of their credit", u_hub.early_beats);
+    if (u_hub.early_beats == 0)
+      fail("no fill beat went out in the cycle of its credit");
   endtask
 
   // The first quad of each frame is held back by its last beats, so that its first word
@@ -1017,6 +1053,7 @@ module hyrrokkin_mc_tb;
       initial_credits[0] = 0;
       initial_credits[1] = 0;
       vec_ready_reported = 1'b0;
+      link_taken = 0;
     end else if (core_rst_n) begin
       rise_edges++;
     end
@@ -1049,6 +1086,12 @@ module hyrrokkin_mc_tb;
         fail("vec_ready high before the core was configured");
         vec_ready_reported = 1'b1;
       end
+    end
+
+    if (core_rst_n && vec_valid && vec_ready) begin
+      if (link_taken < LINK_LOG)
+        link_cycle[link_taken] = cycle;
+      link_taken++;
     end
 
     // Output progress and the overall limit
@@ -1132,11 +1175,13 @@ module hyrrokkin_mc_tb;
       u_hub.shuffle = 1'b1;
     end
     u_hub.poison = (test_name == "poison");
+    u_hub.early_pct = (test_name == "basic") ? 50 : 0;
     u_writer.ready_pct = (test_name == "backpressure") ? 65 : 100;
 
     case (test_name)
       "workload": run_workload();
-      "basic", "poison", "wide", "nonaffine", "backpressure": run_standard();
+      "basic": run_basic();
+      "poison", "wide", "nonaffine", "backpressure": run_standard();
       "phase": run_phase();
       "core_reset": run_core_reset();
       "both_reset": run_both_reset();

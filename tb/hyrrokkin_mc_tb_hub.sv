@@ -46,6 +46,7 @@ module hyrrokkin_mc_tb_hub (
   bit inject [2];
   logic [8:0] inject_addr [2];
   bit probe = 1'b0;
+  int early_pct = 0;
 
   // State seen by the test
   int errors = 0;
@@ -58,6 +59,7 @@ module hyrrokkin_mc_tb_hub (
   int last_beat_cycle [2];
   int node_index = 0;
   int nodes_taken = 0;
+  int early_beats = 0;
 
   // Fill sequencing
   typedef enum int {FILL_IDLE, FILL_SEND} fill_state_t;
@@ -69,6 +71,7 @@ module hyrrokkin_mc_tb_hub (
   int beat_position [2];
   logic [8:0] beat_addr [2][0:255];
   bit beat_poison [2][0:255];
+  int early_quad [2];
 
   logic [15:0] pin_history = '0;
   int unsigned random_state = 32'h1234_5678;
@@ -79,6 +82,7 @@ module hyrrokkin_mc_tb_hub (
   logic         fill_last_q [2];
   logic [8:0]   fill_addr_q [2];
   logic [119:0] fill_data_q [2];
+  logic         early_q [2];
 
   initial begin
     for (int r = 0; r < 2; r++) begin
@@ -97,6 +101,8 @@ module hyrrokkin_mc_tb_hub (
       fill_last_q[r] = 1'b0;
       fill_addr_q[r] = '0;
       fill_data_q[r] = '0;
+      early_q[r] = 1'b0;
+      early_quad[r] = -1;
     end
     for (int q = 0; q < MAX_QUADS; q++)
       hold_quad[q] = 1'b0;
@@ -105,11 +111,13 @@ module hyrrokkin_mc_tb_hub (
   // A probe beat and node sit on the ports in the first cycle after core_rst_n rises
   assign vec_valid = probe | vec_valid_q;
   assign vec_data = probe ? vectors[0] : vec_data_q;
-  assign prev_fill_valid = probe | fill_valid_q[0];
+
+  // An early beat waits on the fill registers and goes out with the credit pulse itself
+  assign prev_fill_valid = probe | fill_valid_q[0] | (early_q[0] & credit_prev);
   assign prev_fill_last = probe | fill_last_q[0];
   assign prev_fill_addr = probe ? 9'h000 : fill_addr_q[0];
   assign prev_fill_data = probe ? {4{POISON}} : fill_data_q[0];
-  assign next_fill_valid = probe | fill_valid_q[1];
+  assign next_fill_valid = probe | fill_valid_q[1] | (early_q[1] & credit_next);
   assign next_fill_last = probe | fill_last_q[1];
   assign next_fill_addr = probe ? 9'h100 : fill_addr_q[1];
   assign next_fill_data = probe ? {4{POISON}} : fill_data_q[1];
@@ -202,7 +210,7 @@ module hyrrokkin_mc_tb_hub (
   endfunction
 
   // Beat list of one quad: poison words first when asked, then the box in one of four orders
-  function automatic void plan_beats(input int r);
+  function automatic void plan_beats(input int r, input int fixed_order);
     int q;
     int slot;
     int columns;
@@ -234,7 +242,10 @@ module hyrrokkin_mc_tb_hub (
         end
       end
     end
-    order = shuffle ? below(4) : 0;
+    if (fixed_order >= 0)
+      order = fixed_order;
+    else
+      order = shuffle ? below(4) : 0;
     for (int k = 0; k < columns * pairs; k++) begin
       int p;
       int c;
@@ -291,6 +302,8 @@ module hyrrokkin_mc_tb_hub (
         holding[r] = 1'b0;
         state[r] = FILL_IDLE;
         inject[r] = 1'b0;
+        early_q[r] <= 1'b0;
+        early_quad[r] = -1;
       end
     end else begin
 
@@ -321,6 +334,19 @@ module hyrrokkin_mc_tb_hub (
         fill_valid_q[r] <= 1'b0;
         fill_last_q[r] <= 1'b0;
 
+        // Early beat taken with this credit
+        if (early_q[r] && credit_in[r]) begin
+          early_q[r] <= 1'b0;
+          early_beats++;
+          credits[r]--;
+          for (int k = 0; k < 7; k++)
+            credit_cycle[r][k] = credit_cycle[r][k + 1];
+          credit_waiting[r]--;
+          beat_position[r] = 1;
+          start_cycle[r] = cycle;
+          state[r] = FILL_SEND;
+        end
+
         if (state[r] == FILL_IDLE && quad_index[r] < quad_count && credits[r] > 0) begin
           int delay;
           credits[r]--;
@@ -329,8 +355,21 @@ module hyrrokkin_mc_tb_hub (
           for (int k = 0; k < 7; k++)
             credit_cycle[r][k] = credit_cycle[r][k + 1];
           credit_waiting[r]--;
-          plan_beats(r);
+          plan_beats(r, -1);
           state[r] = FILL_SEND;
+        end
+
+        // Some quads that wait for their credit get an early beat, the bottom-right one, which
+        // is the word that the freed quad's last pixels are most likely to read
+        if (state[r] == FILL_IDLE && quad_index[r] < quad_count && credits[r] == 0 && !early_q[r]
+            && early_quad[r] != quad_index[r]) begin
+          early_quad[r] = quad_index[r];
+          if (early_pct > 0 && chance(early_pct)) begin
+            plan_beats(r, 2);
+            early_q[r] <= 1'b1;
+            fill_addr_q[r] <= beat_addr[r][0];
+            fill_data_q[r] <= beat_data(quad_index[r], r, beat_addr[r][0]);
+          end
         end
 
         if (inject[r]) begin
