@@ -12,6 +12,7 @@ export CORE_PERIOD ?= 841.75
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -exit -no_init -threads 4
+OPENROAD_WIDE := openroad -exit -no_init -threads 8
 RUNTIMES := $(BUILD_DIR)/runtimes.txt
 
 BLOCK_FILES := $(BLOCK_CONFIG) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.txt flow/$(DESIGN)/pdn.tcl
@@ -28,7 +29,7 @@ define stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(RUNTIMES)
 endef
 
-.PHONY: synth floorplan place check-floorplan ci model-check clean
+.PHONY: synth floorplan place check-floorplan cts route final ci model-check clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -48,12 +49,42 @@ $(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
 	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/place.def -rd image=$@ -rd lefs="$(IMAGE_LEFS)"
 
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
+	$(call stage,3600,$(OPENROAD_WIDE) flow/cts.tcl,cts)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl
+	$(call stage,7200,$(OPENROAD_WIDE) flow/route.tcl,route)
+
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.odb flow/final.tcl
+	$(call stage,600,$(OPENROAD) flow/final.tcl,final)
+
+# The fake macros have no layout, so their cells may stay empty in the GDS.
+# The .lyt names its LEFs relative to the DEF's folder.
+STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_256x34.lef
+STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(BUILD_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
+	$(call stage,1200,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,gds)
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/image.py
+	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/final.def -rd image=$@ -rd lefs="$(IMAGE_LEFS)"
+
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log
 
 # Flow through placement with its checks, then the early sign-off and the
 # lock, design and bench groups
-ci: model-check place
+ci: model-check place reset-xcheck scan-shift
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb -j 4
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
@@ -64,3 +95,5 @@ model-check:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include scripts/sims.mk

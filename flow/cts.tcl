@@ -1,0 +1,193 @@
+# Clock tree stage: tree with the macros on the register tree, then repair at both corners
+source $::env(BLOCK_CONFIG)
+source $block_dir/cts.tcl
+set out $::env(BUILD_DIR)
+set_thread_count $flow_threads
+
+# Libraries at the slow and fast corners. The macros have one typical view,
+# which serves both under the SDC's 10% derate.
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [concat [vt_libs SS] $macro_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat [vt_libs FF] $macro_libs] {
+    read_liberty -corner fast $lib
+}
+
+read_db $out/place.odb
+
+# Functional constraints. A name that matches nothing stops the flow.
+proc read_func_constraints {} {
+    global design
+    sta::redirect_string_begin
+    set failed [catch {read_sdc constraints/${design}_func.sdc} message]
+    set warnings [sta::redirect_string_end]
+    puts -nonewline $warnings
+    if {$failed} {
+        error $message
+    }
+    if {[regexp {not found} $warnings]} {
+        error "the constraints name objects that the design does not have"
+    }
+
+    # scan_en stays free, as in placement, so hold repair sees the shift
+    # paths. It is static in both modes at speed, so its own hold check is
+    # dropped: at the gated flops it read -180 ps and would take thousands
+    # of buffers.
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock core 0 [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+}
+read_func_constraints
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# Macro clock pins off the tree
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            lappend macro_clocks [list $iterm [$iterm getNet]]
+            $iterm disconnect
+        }
+    }
+}
+puts "macro clock pins taken off: [llength $macro_clocks]"
+
+# Tree
+set insertion [expr {$cts_insertion_delay ? {} : {-no_insertion_delay}}]
+clock_tree_synthesis {*}$insertion -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -apply_ndr $cts_ndr -delay_buffer_derate $cts_delay_buffer_derate -repair_clock_nets
+
+# Macro clock pins back. A pin whose net is the clock port's own (the vector
+# memories) joins the leaf net of the nearest register instead, which puts it
+# at the flops' depth rather than at the root.
+proc nearest_leaf_net {iterm} {
+    set box [$iterm getBBox]
+    set x [$box xMin]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach pin [sta::all_registers -clock_pins] {
+        set register [sta::sta_to_db_inst [$pin instance]]
+        if {[[$register getMaster] isBlock]} {
+            continue
+        }
+        set clock_iterm [sta::sta_to_db_pin $pin]
+        lassign [$register getLocation] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [$clock_iterm getNet]
+        }
+    }
+    return $best
+}
+foreach entry $macro_clocks {
+    lassign $entry iterm net
+    if {[$net getBTerms] ne ""} {
+        set net [nearest_leaf_net $iterm]
+    }
+    $iterm connect $net
+    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+}
+
+# Macro clock buffers. An ICGx1 gave 840 ps of slew into its pair's two
+# macros, so each macro clock net gets one strong buffer between its pins.
+set gate_nets {}
+foreach entry $macro_clocks {
+    set net [[lindex $entry 0] getNet]
+    if {$net ni $gate_nets} {
+        lappend gate_nets $net
+    }
+}
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
+foreach net $gate_nets {
+    set macro_pins {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+    set branch [odb::dbNet_create $block macro_clock_$index]
+    $branch setSigType CLOCK
+    foreach iterm $macro_pins {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {$x / [llength $macro_pins]}] [expr {$y / [llength $macro_pins]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+global_connect
+
+# Port budgets follow the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_func_constraints
+report_clock_latency > $out/cts_latency.txt
+report_clock_skew -digits 1 >> $out/cts_latency.txt
+
+# Repair at both corners
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
+
+# Legal placement
+if {[catch {detailed_placement} message]} {
+    write_db $out/cts_failed.odb
+    error $message
+}
+check_placement -verbose
+global_connect
+
+# Timing: setup at the slow corner, hold at the fast one
+estimate_parasitics -placement
+set timing $out/cts_timing.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 >> $timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
+report_clock_skew -digits 1 >> $timing
+proc slack_figures {} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    return [join [list \
+        "setup_wns_slow [sta::format_time [sta::worst_slack_scene $slow max] 1]" \
+        "setup_tns_slow [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 1]" \
+        "hold_wns_fast [sta::format_time [sta::worst_slack_scene $fast min] 1]" \
+        "hold_wns_slow [sta::format_time [sta::worst_slack_scene $slow min] 1]"] \n]
+}
+set summary [open $out/cts_summary.txt w]
+puts $summary "period $core_period\n[slack_figures]"
+write_db $out/cts.odb
+
+# Setup at the ECO period, as figures only
+set ::env(CORE_PERIOD) $eco_period
+read_func_constraints
+puts $summary "period $eco_period\n[slack_figures]"
+close $summary
+puts [exec cat $out/cts_summary.txt]
+report_design_area

@@ -1,0 +1,74 @@
+# Routing stage: global route, antenna check, detailed route, fill
+source $::env(BLOCK_CONFIG)
+source $block_dir/cts.tcl
+set out $::env(BUILD_DIR)
+set_thread_count $flow_threads
+
+# Libraries at the slow and fast corners
+suppress_message STA 1212
+define_corners slow fast
+foreach lib [concat [vt_libs SS] $macro_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat [vt_libs FF] $macro_libs] {
+    read_liberty -corner fast $lib
+}
+
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/${design}_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Global route
+# M2 and M3 keep room for pin access, which shortens detailed routing. The
+# upper layers only leave the router some slack.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion $out/route_congestion.rpt
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]} {
+    write_db $out/grt_failed.odb
+    error "global route overflows, see $congestion: $message"
+}
+write_guides $out/route.guide
+
+# Timing at global route
+estimate_parasitics -global_routing
+set timing $out/grt_timing.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -digits 1 > $timing
+report_checks -scenes fast -path_delay min -group_path_count 5 -digits 1 >> $timing
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set figures [join [list \
+    "setup_wns_slow [sta::format_time [sta::worst_slack_scene $slow max] 1]" \
+    "setup_tns_slow [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 1]" \
+    "hold_wns_fast [sta::format_time [sta::worst_slack_scene $fast min] 1]"] \n]
+set summary [open $out/grt_summary.txt w]
+puts $summary $figures
+close $summary
+puts $figures
+write_db $out/grt.odb
+
+# Antennas. The kit has no antenna rules, so this is a check only.
+check_antennas -report_file $out/route_antenna.rpt
+
+# Detailed route
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $out/route_drc.rpt]} {
+    set violations [llength [regexp -all -inline {violation type} [exec cat $out/route_drc.rpt]]]
+}
+puts "router violations: $violations"
+
+# Fill. Plain fillers only, since decap cells placed after routing can
+# break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement
+
+write_db $out/route.odb
