@@ -3,16 +3,21 @@ Runs
 
 Every run that decided something, newest last. Timing is at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and the setup uncertainty, from the flow's own
-report after placement with ideal clocks. Hold, overflow and DRC are blank
-until a run reaches the clock tree, global route and detailed route.
+report after placement with ideal clocks. Hold is at the fast corner. From C5 on the
+clocks are propagated, and the area includes the tree and the repair buffers.
+R6's detailed route was stopped in its fourth pass, so its DRC figure is the
+router's count at that point, not a result.
 
-===  =======  ==========  =====  ========  =========  ====  ========  ===  =========  =======
-Run  Commit   Stage       Cells  WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area um2   Record
-===  =======  ==========  =====  ========  =========  ====  ========  ===  =========  =======
-P1   72e1f5f  placement   68007  n/a       n/a        --    --        --   14252      p1-p4
-P3   5afc346  placement   54487  -39.7     -1063.7    --    --        --   12356      p1-p4
-P4   9d0e862  placement   51755  -17.6     -97.2      --    --        --   12746      p1-p4
-===  =======  ==========  =====  ========  =========  ====  ========  ===  =========  =======
+===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
+Run  Commit   Stage         Cells  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area um2  Record
+===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
+P1   72e1f5f  placement     68007  n/a       n/a       --         --        --    14252     p1-p4
+P3   5afc346  placement     54487  -39.7     -1063.7   --         --        --    12356     p1-p4
+P4   9d0e862  placement     51755  -17.6     -97.2     --         --        --    12746     p1-p4
+C5   9e222f6  clock tree    51755  -1.8      -1.8      +7.1       --        --    14060     c5-r6
+R6   9e222f6  global route  51755  -30.8     -1135.7   -10.9      0         --    14060     c5-r6
+R6   9e222f6  detail route  51755  --        --        --         0         1550  14060     c5-r6
+===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 Area counts cells and macros after synthesis (P4: 7,502 um2 of cells and
 5,244 um2 of macros). P1's report was overwritten before its totals were kept.

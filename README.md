@@ -16,14 +16,15 @@ vector buffer centre-east.
 
 ## Status
 
-The design is **not signed off**. It has been taken to placement; the clock
-tree, routing, GDS, the full sign-off run and the ECO revision are still to
-come. Figures below are from commit 9d0e862 unless the run says otherwise.
+The design is **not signed off**. It has been placed (run P4, commit 9d0e862)
+and given its clock trees (run C5, commit 9e222f6). Global routing has no
+overflow, but detailed routing has not finished, so there is no routed
+database, GDS or full sign-off run yet, and the ECO revision is still to come.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.188 GHz, setup at SS with 5% OCV | placed WNS -17.6 ps, TNS -97.2 ps (ideal clocks, before timing repair) | P4 |
-| Core clock, ECO | 1.2355 GHz | not run | |
+| Core clock, base | 1.188 GHz, setup at SS with 5% OCV | WNS -1.8 ps after the clock tree and repair, hold +7.1 ps at FF; -17.6 ps placed with ideal clocks | C5, P4 |
+| Core clock, ECO | 1.2355 GHz | the C5 database timed at 809.39 ps: WNS -31.4 ps, TNS -1717.9 ps | C5 |
 | Full-rate share | at least 0.99 | 1.00 (2.0 pixels per clock, 2 lanes) | signoff bench, workload |
 | Size | about 50,000 cells | 51,755 cells, 7,978 flops | P4 synthesis |
 | Macros | 16 + 2 | 16 fakeregfile_128x64, 2 fakeram7_256x34 | P4 |
@@ -34,10 +35,13 @@ come. Figures below are from commit 9d0e862 unless the run says otherwise.
 | Static IR drop | at most 3% per rail | not run | |
 | ECO touch | at most 4% of instances | not run | |
 | Coverage | 90% lines and branches | 98.96% lines, 98.67% branches | signoff coverage at 5afc346 |
-| Mutants | 85% and 70% | 30 of 30, 19 of 20 | signoff mutants at 5afc346 |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20 | signoff mutants at fb55ca0 |
 
 `signoff run --early` on the placed database gives SIGNOFF PARTIAL with lock,
-placement taps, sdc, constrained and exceptions passing. The runs table and
+placement taps, sdc, constrained and exceptions passing, and the crossings and
+structure checks pass on the placed netlist. The clock tree of C5 has 315 ps of
+skew between gated and free branches and took 11,118 hold buffers, which is the
+next thing to fix (see `runs/c5-r6.rst`). The runs table and
 the record of each deciding run are in `runs/`.
 
 ## Tools
@@ -56,8 +60,9 @@ and Python 3 with its standard library. The ASAP7 platform is read from
 It runs `make ci`: the reference model's tests and a check that the committed
 cases equal the generator's output, synthesis, floorplan and placement with
 the floorplan check, `signoff run --early` on the placed database, and
-`signoff run --only lock,design,bench,coverage,mutants`. It takes about
-15 minutes on four threads.
+`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
+simulation and the scan shift through every chain of the placed netlist
+(`scripts/`). It takes about 17 minutes on four threads.
 
 ## Layout of the repository
 
