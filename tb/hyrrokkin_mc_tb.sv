@@ -191,7 +191,7 @@ module hyrrokkin_mc_tb;
   end
 
   // ------------------------------------------------------------------
-  // Helpers
+  // Utility tasks
 
   function automatic void fail(input string message);
     errors++;
