@@ -546,6 +546,7 @@ Power
 
 The supplies are VDD and VSS. M1 and M2 rails follow the rows, M5 and M6
 straps cross the core and the macros' M4 supply pins, and M8 and M9 straps
-carry the block's supply pins. Signals use M1 to M7. Sign-off adds 3 mW to
+carry the block's supply pins. M6 and M8 both run east to west, so narrow M7
+straps (0.544 um every 21.6 um) join them. Signals use M1 to M7. Sign-off adds 3 mW to
 each window macro and 0.5 mW to each vector macro on top of their Liberty
 power. The static drop limit is 3% per rail, 21 mV at 0.7 V.
