@@ -68,6 +68,9 @@ TNS                    -1063.7   -97.2 ps
 Failing endpoints      many      5
 =====================  ========  ========
 
+On P4's netlist, signoff's size check counts 48,581 logic cells (51,737 with
+buffers and ties) and 7,978 registers, against 50,000 planned.
+
 P4's worst path is now the F2 stage, from ``fraction_y_f1`` (27 loads behind
 one buffer) to the filter result, which itself drives 15.8 fF toward the
 blender:

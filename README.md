@@ -26,7 +26,7 @@ database, GDS or full sign-off run yet, and the ECO revision is still to come.
 | Core clock, base | 1.188 GHz, setup at SS with 5% OCV | WNS -1.8 ps after the clock tree and repair, hold +7.1 ps at FF; -17.6 ps placed with ideal clocks | C5, P4 |
 | Core clock, ECO | 1.2355 GHz | the C5 database timed at 809.39 ps: WNS -31.4 ps, TNS -1717.9 ps | C5 |
 | Full-rate share | at least 0.99 | 1.00 (2.0 pixels per clock, 2 lanes) | signoff bench, workload |
-| Size | about 50,000 cells | 51,755 cells, 7,978 flops | P4 synthesis |
+| Size | about 50,000 cells | 48,581 logic cells by signoff's size check (51,737 with buffers and ties), 7,978 flops | P4 synthesis |
 | Macros | 16 + 2 | 16 fakeregfile_128x64, 2 fakeram7_256x34 | P4 |
 | Outline | about 1.6:1, long edge south | core 205.74 x 129.06 um (1.59:1) | P4 |
 | Utilization | 48% at the start | 48.0% at floorplan, 49.0% placed | P4 |
