@@ -29,7 +29,7 @@ define stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(RUNTIMES)
 endef
 
-.PHONY: synth floorplan place check-floorplan cts route final ci model-check clean
+.PHONY: synth floorplan place check-floorplan cts route final signoff ci model-check clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -56,10 +56,10 @@ final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
 	$(call stage,3600,$(OPENROAD_WIDE) flow/cts.tcl,cts)
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl
-	$(call stage,7200,$(OPENROAD_WIDE) flow/route.tcl,route)
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/$(DESIGN)/cts.tcl
+	$(call stage,10800,$(OPENROAD_WIDE) flow/route.tcl,route)
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.odb flow/final.tcl
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.odb flow/final.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
 	$(call stage,600,$(OPENROAD) flow/final.tcl,final)
 
 # The fake macros have no layout, so their cells may stay empty in the GDS.
@@ -81,6 +81,19 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/image.py
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log
+
+# Whole sign-off: the flow to GDS, the project's own checks on the routed
+# design, then every check of signoff in both modes at both corners. An own
+# check that fails does not stop the run, and fails the target at the end.
+SIGNOFF_ARGS ?=
+signoff: final
+	@failed=""; \
+	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_final.log || failed="$$failed floorplan"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
+	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	echo "own checks and sign-off failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # Flow through placement with its checks, then the early sign-off and the
 # lock, design and bench groups

@@ -62,12 +62,156 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off: [llength $macro_clocks]"
 
+# Clock roots at the pins
+# Each clock port drives one strong buffer beside its pin, so the port net
+# stays short and the tree starts from a sharp edge.
+proc buffer_clock_pin {port master} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_root_buffer]
+    set root [odb::dbNet_create $block ${port}_root]
+    $root setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $root
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $root
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$pin xMax], [$core xMin])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return ${port}_root
+}
+set root_nets {}
+foreach port $clock_ports {
+    lappend root_nets [buffer_clock_pin $port $root_pin_buffer]
+}
+
+# Clock gate copies
+# A gate that drives more registers than one leaf buffer would is copied, and
+# each copy drives one placement cluster of its registers with no buffer in
+# between. The gated registers then sit at the depth of the free ones, one
+# gate delay below the copy.
+proc split_sinks {sinks fanout} {
+    set count [llength $sinks]
+    if {$count <= $fanout} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set groups [expr {($count + $fanout - 1) / $fanout}]
+    set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+    return [concat [split_sinks [lrange $sorted 0 $cut-1] $fanout] [split_sinks [lrange $sorted $cut end] $fanout]]
+}
+
+proc place_at_centre {inst sinks} {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc copy_clock_gates {fanout master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set gates 0
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set gated [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated getITerms] {
+            if {[$iterm getInst] ne $gate} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $iterm $x $y]
+            }
+        }
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        $gate swapMaster $master
+        set groups [split_sinks $sinks $fanout]
+        place_at_centre $gate [lindex $groups 0]
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set copy [odb::dbInst_create $block $master [$gate getName]_copy$index]
+            set net [odb::dbNet_create $block [$gated getName]_copy$index]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            place_at_centre $copy $group
+            incr copies
+        }
+        incr gates
+    }
+    puts "clock gates: $gates resized to $master_name, $copies copies added"
+}
+copy_clock_gates $gate_fanout $gate_master
+
 # Tree
+# Only the root nets are listed, so the gated nets keep their direct drive.
 set insertion [expr {$cts_insertion_delay ? {} : {-no_insertion_delay}}]
-clock_tree_synthesis {*}$insertion -root_buf $cts_root_buffer -buf_list $cts_buffers \
+clock_tree_synthesis {*}$insertion -clk_nets $root_nets -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -apply_ndr $cts_ndr -delay_buffer_derate $cts_delay_buffer_derate -repair_clock_nets
+
+# Gates one level up
+# A gate's clock pin moves from its leaf net to the net ahead of the leaf
+# buffer, so the gate's own delay takes the place of the buffer's.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc lift_clock_gates {levels} {
+    set block [ord::get_db_block]
+    set lifted 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            continue
+        }
+        set clock [$gate findITerm CLK]
+        for {set level 0} {$level < $levels} {incr level} {
+            set net [$clock getNet]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set buffer [$driver getInst]
+            $clock disconnect
+            $clock connect [[$buffer findITerm A] getNet]
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+            }
+            incr lifted
+        }
+    }
+    puts "clock gate levels lifted: $lifted"
+}
+lift_clock_gates $gate_lift
 
 # Macro clock pins back. A pin whose net is the clock port's own (the vector
 # memories) joins the leaf net of the nearest register instead, which puts it
@@ -147,6 +291,36 @@ set ::clock_tree_built 1
 read_func_constraints
 report_clock_latency > $out/cts_latency.txt
 report_clock_skew -digits 1 >> $out/cts_latency.txt
+
+# Register arrivals by branch
+# Registers behind a gate and free ones are listed apart at each corner, with
+# the registers on port paths, whose budgets count from the mean.
+proc report_arrivals {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set groups {}
+    dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [net_driver [$iterm getNet]]
+        set branch [expr {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] ? "gated" : "free"}]
+        dict for {corner seconds} $corners {
+            dict lappend groups "$corner $branch" [expr {$seconds * 1e12}]
+            dict lappend groups "$corner all" [expr {$seconds * 1e12}]
+        }
+    }
+    set lines {}
+    dict for {key values} [lsort -stride 2 -index 0 $groups] {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        lappend lines [format "%-6s %-12s %6d registers  min %6.1f  mean %6.1f  max %6.1f ps" \
+            $name $key [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    }
+    return [join $lines \n]
+}
+set arrivals [open $out/cts_arrivals.txt w]
+foreach clock {core hclk} {
+    puts $arrivals [report_arrivals $clock]
+}
+close $arrivals
+puts [exec cat $out/cts_arrivals.txt]
 
 # Repair at both corners
 estimate_parasitics -placement

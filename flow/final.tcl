@@ -1,5 +1,6 @@
 # Final stage: database, DEF and netlist, then timing on extracted parasitics
 source $::env(BLOCK_CONFIG)
+source $block_dir/cts.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $threads
 
@@ -48,3 +49,32 @@ set summary [open $out/final_summary.txt w]
 puts $summary $figures
 close $summary
 puts $figures
+
+# Setup at the ECO period
+# The routed base is timed at the period that the ECO must close, and the
+# failing endpoints and the cells on their worst paths are counted.
+set ::env(CORE_PERIOD) $eco_period
+read_sdc constraints/${design}_func.sdc
+set paths [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+set endpoints 0
+set cells {}
+foreach path $paths {
+    if {[sta::time_sta_ui [$path slack]] >= 0} {
+        continue
+    }
+    incr endpoints
+    foreach pin [[$path path] pins] {
+        set inst [$pin instance]
+        if {$inst ne "NULL"} {
+            dict set cells [get_full_name $inst] 1
+        }
+    }
+}
+set eco [open $out/final_eco_period.txt w]
+puts $eco "period $eco_period"
+puts $eco "setup_wns_slow [sta::format_time [sta::worst_slack_scene $slow max] 1]"
+puts $eco "setup_tns_slow [sta::format_time [sta::total_negative_slack_scene_cmd $slow max] 1]"
+puts $eco "failing_endpoints $endpoints"
+puts $eco "cells_on_failing_paths [dict size $cells]"
+close $eco
+puts [exec cat $out/final_eco_period.txt]

@@ -27,6 +27,7 @@ set_wire_rc -clock -layer M5
 # M2 and M3 keep room for pin access, which shortens detailed routing. The
 # upper layers only leave the router some slack.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
 foreach {layer adjustment} {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -35,6 +36,21 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
     write_db $out/grt_failed.odb
     error "global route overflows, see $congestion: $message"
 }
+
+# Repair at global route
+# Wire parasitics from the routes replace the placement estimate, so setup,
+# hold and slew are repaired once more, and the moved cells are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+check_placement -verbose
+global_connect
 write_guides $out/route.guide
 
 # Timing at global route

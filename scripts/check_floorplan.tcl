@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
@@ -46,6 +49,25 @@ set ceiling [expr {$placed ? 58.0 : 51.0}]
 puts [format "utilization %.1f%% (target %.0f%%, allowed 45 to %.0f)" $utilization [expr {100 * $core_utilization}] $ceiling]
 if {$utilization < 45.0 || $utilization > $ceiling} {
     violation [format "utilization %.1f%%" $utilization]
+}
+
+# SLVT share of the logic cells, at most 25%
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
+puts [format "SLVT %d of %d logic cells, %.1f%% (allowed 25%%)" $slvt $logic $slvt_share]
+if {$slvt_share > 25.0} {
+    violation [format "SLVT share %.1f%%" $slvt_share]
 }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "core %s x %s um, aspect %.2f" [um [$core dx]] [um [$core dy]] $aspect]
@@ -197,7 +219,8 @@ foreach layer [list $top $clock_top] {
     }
 }
 
-# The scan flop and the output port that a net reaches through buffers
+# The scan flop and the output port that a net reaches through buffers,
+# hold buffers and inverters
 proc scan_successor {net} {
     set flop ""
     set ports {}
@@ -217,7 +240,7 @@ proc scan_successor {net} {
             set master [[$load getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 set flop $load
-            } elseif {[string match BUF* $master]} {
+            } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
                 lappend nets [net_of $load Y]
             }
         }
