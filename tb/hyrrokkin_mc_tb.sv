@@ -941,6 +941,112 @@ module hyrrokkin_mc_tb;
     finish_case(0, 0, 3, 1);
   endtask
 
+  // Stream index of node (column, row) of frame k
+  function automatic int node_at(input int k, input int row, input int column);
+    int n;
+    n = 0;
+    for (int j = 0; j < k; j++)
+      n += (frame_width(j) + 1) * (frame_height(j) + 1);
+    return n + row * (frame_width(k) + 1) + column;
+  endfunction
+
+  // Case stream back in the hub, flags as written by the model
+  task automatic restore_vectors();
+    u_hub.load({"tests/cases/", case_name});
+    u_hub.vector_count = vector_total;
+    u_hub.vector_hold = 1'b0;
+  endtask
+
+  // Moves the rest of the stream up by one
+  task automatic insert_vector(input int index, input logic [33:0] value);
+    for (int n = u_hub.vector_count; n > index; n--)
+      u_hub.vectors[n] = u_hub.vectors[n - 1];
+    u_hub.vectors[index] = value;
+    u_hub.vector_count++;
+  endtask
+
+  // Until the last word, or until no word has come for quiet cycles
+  task automatic wait_settled(input int quiet);
+    int index;
+    int start;
+    index = u_writer.index;
+    start = cycle;
+    while (u_writer.index < word_total && cycle - start < quiet) begin
+      @(posedge core_clk);
+      if (u_writer.index != index) begin
+        index = u_writer.index;
+        start = cycle;
+      end
+    end
+  endtask
+
+  // Frames before the badly framed one must come out whole and right. Nothing is promised for
+  // the words from that frame on, so they are counted but not compared. The block may also
+  // wait for rows that never come, so the pass ends once the output has settled.
+  task automatic framing_pass(input string what, input int bad_frame, input int hold_quad);
+    u_writer.check_limit = frame_first_quad[bad_frame] * WORDS_PER_QUAD;
+    fork
+      run_commits(1);
+      begin
+        if (hold_quad >= 0) begin
+          wait_words(hold_quad * WORDS_PER_QUAD + 1, 6000);
+          u_hub.vector_hold = 1'b0;
+        end
+        wait_settled(2000);
+        abort = 1'b1;
+      end
+    join
+    abort = 1'b0;
+    $display("%s: %0d of %0d output words, %0d nodes taken", what, u_writer.index, word_total, u_hub.nodes_taken);
+    if (u_writer.index < u_writer.check_limit)
+      fail($sformatf("%s: only %0d words before the badly framed frame, %0d expected", what, u_writer.index,
+                     u_writer.check_limit));
+    expect_status(what, 1, -1, -1, -1, 0, 1);
+    core_reset(16, 1'b0);
+    restore_vectors();
+    u_writer.check_limit = word_total;
+  endtask
+
+  task automatic run_framing();
+    bit done;
+    int width;
+    int height;
+    int index;
+    width = frame_width(1);
+    height = frame_height(1);
+
+    // Extra end-of-row flag on node 1 of a middle row of frame 1
+    index = node_at(1, height / 2, 1);
+    u_hub.vectors[index][32] = 1'b1;
+    start_run();
+    configure(0);
+    wait_not_busy(done);
+    expect_status("frame 0 committed", 1, 0, 0, 0, 0, 0);
+    framing_pass("early end of a middle row", 1, -1);
+
+    // End-of-row flag of the last row of frame 2 moved one node early
+    index = node_at(2, frame_height(2), frame_width(2));
+    u_hub.vectors[index][32] = 1'b0;
+    u_hub.vectors[index - 1][32] = 1'b1;
+    recover_core("early end of a middle row", -1, -1, 1);
+    framing_pass("early end of the last row", 2, -1);
+
+    // End-of-row flag of the last row of frame 1 one node late. The late node waits until
+    // the frame's last quad has started, so that setup has released the last row first.
+    index = node_at(1, height, width);
+    u_hub.vectors[index][32] = 1'b0;
+    insert_vector(index + 1, {2'b01, 4'd8, 28'd0});
+    u_hub.vector_stop = index + 1;
+    u_hub.vector_hold = 1'b1;
+    recover_core("early end of the last row", -1, -1, 1);
+    framing_pass("late end of the last row", 1, frame_first_quad[2] - 1);
+
+    // Clean stream after the core reset
+    recover_core("late end of the last row", -1, -1, 1);
+    run_commits(1);
+    finish_case(0, 0, 0, 0);
+  endtask
+
   task automatic run_commit();
     bit done;
     bit error;
@@ -1187,6 +1293,7 @@ module hyrrokkin_mc_tb;
       "both_reset": run_both_reset();
       "ahb_reset": run_ahb_reset();
       "bad_hub": run_bad_hub();
+      "framing": run_framing();
       "commit": run_commit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -41,6 +41,8 @@ module hyrrokkin_mc_tb_hub (
   bit shuffle = 1'b0;
   bit poison = 1'b0;
   int junk_nodes = 0;
+  bit vector_hold = 1'b0;
+  int vector_stop = 0;
   bit hold_quad [0:MAX_QUADS-1];
   int release_upto = -1;
   bit inject [2];
@@ -314,6 +316,7 @@ module hyrrokkin_mc_tb_hub (
       end
       if (!vec_valid_q || vec_ready) begin
         if (node_index < vector_count + (extra_enable ? extra_count : 0)
+            && !(vector_hold && node_index >= vector_stop)
             && !(vector_gap_pct > 0 && chance(vector_gap_pct))) begin
           vec_valid_q <= 1'b1;
           vec_data_q <= node(node_index);

@@ -18,6 +18,7 @@ module hyrrokkin_mc_tb_writer (
 
   // Behaviour set by the test
   int ready_pct = 100;
+  int check_limit = MAX_WORDS;
 
   // State seen by the test
   int errors = 0;
@@ -87,7 +88,7 @@ module hyrrokkin_mc_tb_writer (
           fail($sformatf("unexpected word %015h after the last expected word", pix_data));
       end else begin
         word_cycle[index] = cycle;
-        if (pix_data !== expected[index]) begin
+        if (index < check_limit && pix_data !== expected[index]) begin
           mismatches++;
           if (mismatches <= 8)
             fail($sformatf("%s: got lane0 %08h lane1 %08h, expected lane0 %08h lane1 %08h", describe(index),

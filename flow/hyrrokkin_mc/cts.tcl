@@ -35,9 +35,12 @@ set macro_clock_buffer BUFx16f_ASAP7_75t_L
 set hold_margin 10
 
 # Shift paths between branches that arrive apart take most of the hold
-# buffers (about 2,800 after the tree), well under this limit.
+# buffers (about 3,400 after the tree), well under this limit.
 set hold_buffer_percent 20
-set setup_margin 0
+
+# Setup is repaired 30 ps past the base period, the 32.4 ps that the ECO
+# period takes away, so that the routed base starts the ECO close to closure.
+set setup_margin 30
 set eco_period 809.39
 
 # Hold buffers. The platform's *xp* pattern bars the HB delay cells, so they
