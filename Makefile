@@ -77,7 +77,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,gds)
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/image.py
-	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/final.def -rd image=$@ -rd lefs="$(IMAGE_LEFS)"
+	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/final.def -rd image=$@ -rd wires=1 -rd lefs="$(IMAGE_LEFS)"
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log

@@ -416,8 +416,10 @@ row no later quad uses.
 After ``core_rst_n``, and until the block is configured, ``vec_ready`` is low.
 Once configured, the block discards nodes up to the first one that carries
 the start-of-frame flag. A start-of-frame flag on any node but the first of a
-row, or an end-of-row flag on a node other than node ``W``, sets the vector
-framing flag. The buffer keeps its row and node counts as the flags give them.
+row sets the vector framing flag when the node is written. A grid row whose
+end-of-row flag is not on node ``W`` sets it when quad setup releases the row,
+so an early, an extra or a missing flag are all caught there. The buffer keeps
+its row and node counts as the flags give them.
 
 Configuration and frames
 ------------------------
@@ -497,6 +499,28 @@ placement, on ``scan_in[8:0]`` and ``scan_out[8:0]``. ``scan_en`` drives the
 test enable of every clock gate. The window macros' write clocks are gated by
 each bank pair's write enable and their read clocks by the window's read
 enable, and register groups with a common enable are gated too.
+
+Clock trees
+-----------
+
+Each clock port drives one BUFx16f beside its pin, and the tree builder puts
+an H-tree of BUFx12 below it, with leaf clusters of up to 20 sinks within
+60 um. Clock wires run on M4 to M7 and are estimated on M5, and the upper
+half of each tree carries a double-width, double-spacing rule.
+
+The clock gates are not left as the RTL has them. A gate that drives more
+registers than one leaf buffer would is copied, every copy is an ICGx4 that
+drives at most 24 nearby registers with no buffer in between, and each copy's
+clock pin is moved from its leaf net to the net ahead of the leaf buffer. The
+gate's own delay then takes the place of the leaf buffer's, so gated and free
+registers arrive together (for example 382 ps against 353 ps on average at
+the slow corner, where gated subtrees built by the tree builder arrived
+300 ps late).
+
+The macros' clock pins are kept out of the tree while it is built and then
+hung on it. The window macros' read and write clocks come from their gates
+through one BUFx16f for each bank pair, and the vector macros take the leaf
+net of their nearest register.
 
 Timing budget
 -------------

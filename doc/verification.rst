@@ -65,6 +65,10 @@ Run                 Case         What it shows
                                  their status flags; later quads are still right
 ``commit``          basic        busy, ERROR on a second commit, late commits, register resets and
                                  clamping, undefined addresses
+``framing``         basic        an extra end-of-row flag on node 1 of a middle row, the flag of a
+                                 last row one node early, and one a node late that is held back
+                                 until setup has released that row. Each sets ``vec_framing``, the
+                                 frames before it are right, and a clean pass follows a core reset
 ==================  ===========  ===================================================================
 
 Each run ends with ``BENCH PASS`` and a watchdog ends a hung run. The runs
@@ -80,7 +84,10 @@ yet.
   around quad setup's frame start, which comes up to three quads earlier.
 * ``ahb_reset`` does not sweep the acknowledge phase of a commit that waits
   for its frame.
-* A misplaced end-of-row flag is not sent.
+* The words of a badly framed frame and of the frames after it are not
+  compared, because the specification does not define them.
+* A row whose end-of-row flag has not come when setup releases it is not
+  checked on its own. In the late-flag pass the flag is already set by then.
 * The link rate check allows one node every two cycles and a setup read of
   every quad of the first row, so it is loose. It catches a setup that holds
   the buffer for 40 cycles only because the workload grid is eight quads wide.

@@ -1,4 +1,5 @@
-# Placement picture from a DEF: cell and macro outlines, placement blockages and pins
+# Layout picture from a DEF: cell and macro outlines, placement blockages and
+# pins, and with wires=1 the signal and clock wires on M2 to M7
 import klayout.db as db
 import klayout.lay as lay
 
@@ -22,11 +23,20 @@ drawn = [
     ("M5.PIN", 0xd02020, 0xd02020, 0),
     ("M4.PIN", 0xd02020, 0xd02020, 0),
 ]
+if globals().get("wires", "0") == "1":
+    drawn = drawn[:2] + [
+        ("M2", 0x60a060, 0x60a060, 2),
+        ("M3", 0x6080c0, 0x6080c0, 2),
+        ("M4", 0xc08040, 0xc08040, 2),
+        ("M5", 0xa050a0, 0xa050a0, 2),
+        ("M6", 0x40a0a0, 0x40a0a0, 2),
+        ("M7", 0x808080, 0x808080, 2),
+    ] + drawn[2:]
 view.clear_layers()
 for name, fill, frame, stipple in drawn:
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.name == name:
+        if info.name == name or info.name == name + ".NET":
             node = lay.LayerPropertiesNode()
             node.source = f"{info.layer}/{info.datatype}@1"
             node.name = name

@@ -93,6 +93,12 @@ what = "constant_output"
 names = ["ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
 reason = "no register has a field above bit 24, and the ID register's constant bits there are zero"
 
+# Coverage
+[[coverage.exclude]]
+module = "mc_vector_buffer"
+text = ["end else if (rows_ahead_next[2])"]
+reason = "a link node is written only while the writer is at most two rows ahead of quad setup, so the row count never passes three and its upper clamp is never taken"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

@@ -997,7 +997,8 @@ module hyrrokkin_mc_tb;
       end
     join
     abort = 1'b0;
-    $display("%s: %0d of %0d output words, %0d nodes taken", what, u_writer.index, word_total, u_hub.nodes_taken);
+    $display("%s: %0d of %0d output words, %0d nodes taken", what, u_writer.index, word_total,
+             u_hub.nodes_taken);
     if (u_writer.index < u_writer.check_limit)
       fail($sformatf("%s: only %0d words before the badly framed frame, %0d expected", what, u_writer.index,
                      u_writer.check_limit));
