@@ -71,8 +71,7 @@
       "+test=ahb_reset +seed=9",
       "+test=both_reset +seed=10",
       "+test=bad_hub +seed=11",
-      "+test=commit +seed=12",
-      "+test=framing +seed=13"
+      "+test=commit +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,13 +62,13 @@ Run                 Case         What it shows
                                  transfer after it
 ``both_reset``      phase        both resets together from a random point
 ``bad_hub``         basic        a beat without a credit and a misplaced start-of-frame flag set
-                                 their status flags; later quads are still right
+                                 their status flags, and later quads are still right. Then, after a
+                                 core reset, an extra end-of-row flag on node 1 of a middle row, the
+                                 flag of a last row one node early, and one a node late that is held
+                                 back until setup has released that row. Each sets ``vec_framing``,
+                                 the frames before it are right, and a clean pass follows
 ``commit``          basic        busy, ERROR on a second commit, late commits, register resets and
                                  clamping, undefined addresses
-``framing``         basic        an extra end-of-row flag on node 1 of a middle row, the flag of a
-                                 last row one node early, and one a node late that is held back
-                                 until setup has released that row. Each sets ``vec_framing``, the
-                                 frames before it are right, and a clean pass follows a core reset
 ==================  ===========  ===================================================================
 
 Each run ends with ``BENCH PASS`` and a watchdog ends a hung run. The runs

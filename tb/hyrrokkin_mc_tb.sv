@@ -1008,21 +1008,22 @@ module hyrrokkin_mc_tb;
     u_writer.check_limit = word_total;
   endtask
 
+  // Follows the bad_hub case after a core reset
   task automatic run_framing();
-    bit done;
     int width;
     int height;
     int index;
     width = frame_width(1);
     height = frame_height(1);
+    u_hub.extra_enable = 1'b0;
+    u_hub.extra_count = 0;
+    core_reset(16, 1'b0);
+    restore_vectors();
 
     // Extra end-of-row flag on node 1 of a middle row of frame 1
     index = node_at(1, height / 2, 1);
     u_hub.vectors[index][32] = 1'b1;
-    start_run();
-    configure(0);
-    wait_not_busy(done);
-    expect_status("frame 0 committed", 1, 0, 0, 0, 0, 0);
+    recover_core("misplaced hub beats", -1, -1, 1);
     framing_pass("early end of a middle row", 1, -1);
 
     // End-of-row flag of the last row of frame 2 moved one node early
@@ -1293,8 +1294,10 @@ module hyrrokkin_mc_tb;
       "core_reset": run_core_reset();
       "both_reset": run_both_reset();
       "ahb_reset": run_ahb_reset();
-      "bad_hub": run_bad_hub();
-      "framing": run_framing();
+      "bad_hub": begin
+        run_bad_hub();
+        run_framing();
+      end
       "commit": run_commit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
