@@ -80,10 +80,16 @@ if {[file exists $out/route_drc.rpt]} {
     set violations [llength [regexp -all -inline {violation type} [exec cat $out/route_drc.rpt]]]
 }
 puts "router violations: $violations"
+write_db $out/droute.odb
 
 # Fill. Plain fillers only, since decap cells placed after routing can
-# break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# break spacing to the wires. The placer wants a filler of each threshold's
+# implant beside cells of that threshold.
+set fillers {}
+foreach tag $vt_tags {
+    lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement
 
