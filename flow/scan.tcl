@@ -149,9 +149,17 @@ proc single_follower {flop} {
     return {}
 }
 
-# The net a chain starts from: the scan input's own, or its port buffer's output
+# The net a chain starts from: its port buffer's output. The scan inputs are
+# unread in the RTL, so buffer_ports leaves them alone and the buffer is
+# added here.
 proc scan_input_net {bterm} {
+    global port_buffer
+    set block [ord::get_db_block]
     set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$bterm getName]]
+        $bterm connect $net
+    }
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
     if {[llength $loads] == 1} {
         set buffer [[lindex $loads 0] getInst]
@@ -159,7 +167,22 @@ proc scan_input_net {bterm} {
             return [net_of $buffer Y]
         }
     }
-    return $net
+    lassign $port_buffer master input output
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm $input] connect $net
+    [$buffer findITerm $output] connect $buffered
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$pin xMax], [$core xMin])}] \
+        [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setPlacementStatus PLACED
+    return $buffered
 }
 
 # The scan outputs are tied low in the RTL. The chain end takes over the

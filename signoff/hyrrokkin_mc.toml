@@ -130,4 +130,4 @@ to = ["u_config.status_late", "u_config.status_discarded"]
 reason = "the result is held while the acknowledge is high and captured when the synchronized acknowledge is seen"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
