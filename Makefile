@@ -29,7 +29,7 @@ define stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(RUNTIMES)
 endef
 
-.PHONY: synth floorplan place check-floorplan cts route repair final signoff ci model-check clean
+.PHONY: synth floorplan place check-floorplan cts route final signoff ci model-check clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -51,7 +51,6 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
-repair: $(BUILD_DIR)/repair.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
@@ -60,11 +59,7 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)/cts.tcl
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/$(DESIGN)/cts.tcl
 	$(call stage,10800,$(OPENROAD_WIDE) flow/route.tcl,route)
 
-# Hold and setup once more on extracted parasitics, routed incrementally
-$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/route.odb flow/repair.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
-	$(call stage,3600,$(OPENROAD_WIDE) flow/repair.tcl,repair)
-
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/repair.odb flow/final.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.odb flow/final.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
 	$(call stage,600,$(OPENROAD) flow/final.tcl,final)
 
 # The fake macros have no layout, so their cells may stay empty in the GDS.

@@ -509,13 +509,12 @@ an H-tree of BUFx12 below it, with leaf clusters of up to 20 sinks within
 half of each tree carries a double-width, double-spacing rule.
 
 The clock gates are not left as the RTL has them. A gate that drives more
-registers than one leaf buffer would is copied, every copy is an ICGx4 that
-drives at most 24 nearby registers with no buffer in between, and each copy's
-clock pin is moved from its leaf net to the net ahead of the leaf buffer. The
-gate's own delay then takes the place of the leaf buffer's, so gated and free
-registers arrive together (for example 382 ps against 353 ps on average at
-the slow corner, where gated subtrees built by the tree builder arrived
-300 ps late).
+registers than one leaf buffer would is copied, and every copy is an ICGx5
+that drives at most 16 nearby registers with no buffer in between. The tree
+builder takes each copy as a sink whose insertion delay is the copy's own, so
+gated and free registers arrive together (on the placed database, 355 ps and
+366 ps on average at the slow corner, where gated subtrees built by the tree
+builder had arrived up to 300 ps late).
 
 The macros' clock pins are kept out of the tree while it is built and then
 hung on it. The window macros' read and write clocks come from their gates

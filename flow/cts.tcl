@@ -94,8 +94,8 @@ foreach port $clock_ports {
 # Clock gate copies
 # A gate that drives more registers than one leaf buffer would is copied, and
 # each copy drives one placement cluster of its registers with no buffer in
-# between. The gated registers then sit at the depth of the free ones, one
-# gate delay below the copy.
+# between. The tree builder then takes each copy as a sink with the copy's
+# own delay as its insertion delay.
 proc split_sinks {sinks fanout} {
     set count [llength $sinks]
     if {$count <= $fanout} {
@@ -173,9 +173,7 @@ clock_tree_synthesis {*}$insertion -clk_nets $root_nets -root_buf $cts_root_buff
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -apply_ndr $cts_ndr -delay_buffer_derate $cts_delay_buffer_derate -repair_clock_nets
 
-# Gates one level up
-# A gate's clock pin moves from its leaf net to the net ahead of the leaf
-# buffer, so the gate's own delay takes the place of the buffer's.
+# Driver of a net
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} {
@@ -185,33 +183,6 @@ proc net_driver {net} {
     return ""
 }
 
-proc lift_clock_gates {levels} {
-    set block [ord::get_db_block]
-    set lifted 0
-    foreach gate [$block getInsts] {
-        if {![string match ICG* [[$gate getMaster] getName]]} {
-            continue
-        }
-        set clock [$gate findITerm CLK]
-        for {set level 0} {$level < $levels} {incr level} {
-            set net [$clock getNet]
-            set driver [net_driver $net]
-            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                break
-            }
-            set buffer [$driver getInst]
-            $clock disconnect
-            $clock connect [[$buffer findITerm A] getNet]
-            if {[llength [$net getITerms]] == 1} {
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $net
-            }
-            incr lifted
-        }
-    }
-    puts "clock gate levels lifted: $lifted"
-}
-lift_clock_gates $gate_lift
 
 # Macro clock pins back. A pin whose net is the clock port's own (the vector
 # memories) joins the leaf net of the nearest register instead, which puts it

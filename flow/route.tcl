@@ -45,7 +45,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

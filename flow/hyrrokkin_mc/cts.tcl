@@ -5,11 +5,11 @@ set clock_ports {core_clk hclk}
 set root_pin_buffer BUFx16f_ASAP7_75t_L
 
 # Clock gates
-# Each gate is copied so that no copy drives more than 24 registers, sized up
-# to drive them directly, and lifted one level above the leaf buffers.
-set gate_fanout 24
-set gate_master ICGx4_ASAP7_75t_L
-set gate_lift 1
+# Each gate is copied so that no copy drives more than 16 registers, and sized
+# up to drive them directly. At 24 registers an ICGx4 gave up to 77 ps of clock
+# slew at the typical corner, over the 60 ps limit.
+set gate_fanout 16
+set gate_master ICGx5_ASAP7_75t_L
 
 # Tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
@@ -18,24 +18,24 @@ set cts_ndr half
 set cts_cluster_size 20
 set cts_cluster_diameter 60
 
-# With insertion delay on, the tree builder put about 460 ps of delay buffers
-# ahead of every clock gate, and a derate of 0 did not stop it. The gates are
-# therefore placed as leaf sinks and lifted afterwards.
+# With the gates' own subtrees gone, insertion delay balances each gate copy
+# against the free registers and adds no delay buffer.
 set cts_delay_buffer_derate 0
-set cts_insertion_delay 0
+set cts_insertion_delay 1
 
 # The macros' clock pins are taken off the tree while it is built and then
-# hung on the register tree: window pins behind their pair's clock gate, one
-# level above the leaves, and vector pins on the leaf net of their nearest
-# flop. Each window clock net gets its own buffer.
+# hung on the register tree: window pins behind their pair's clock gate, and
+# vector pins on the leaf net of their nearest flop. Each window clock net gets its own buffer.
 set macro_clock_pins {rclk wclk clk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
 # Repair
 set hold_margin 10
 
-# Shift paths between branches that arrive apart take most of the hold
-# buffers (about 3,400 after the tree), well under this limit.
+# Routed clock wires move the arrivals, so global-route repair keeps a wider
+# hold margin. With 10 ps there, 62 endpoints missed hold by up to 9.1 ps
+# after routing.
+set route_hold_margin 20
 set hold_buffer_percent 20
 
 # Setup is repaired 30 ps past the base period, the 32.4 ps that the ECO
