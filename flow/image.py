@@ -1,5 +1,6 @@
 # Layout picture from a DEF: cell and macro outlines, placement blockages and
-# pins, and with wires=1 the signal and clock wires on M2 to M7
+# pins, and with wires=1 the wires on M3 to M7 (M2 would hide everything
+# under its rails)
 import klayout.db as db
 import klayout.lay as lay
 
@@ -25,7 +26,6 @@ drawn = [
 ]
 if globals().get("wires", "0") == "1":
     drawn = drawn[:2] + [
-        ("M2", 0x60a060, 0x60a060, 2),
         ("M3", 0x6080c0, 0x6080c0, 2),
         ("M4", 0xc08040, 0xc08040, 2),
         ("M5", 0xa050a0, 0xa050a0, 2),

@@ -6,7 +6,8 @@ Every run that decided something, newest last. Timing is at the slow corner
 report after placement with ideal clocks. Hold is at the fast corner. From C5 on the
 clocks are propagated, and the area includes the tree and the repair buffers.
 R6's detailed route was stopped in its fourth pass, so its DRC figure is the
-router's count at that point, not a result.
+router's count at that point, not a result. Sign-off rows give signoff's own
+slack on extracted parasitics (setup at SS, hold at FF) and its DRC count.
 
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 Run  Commit   Stage         Cells  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area um2  Record
@@ -17,6 +18,11 @@ P4   9d0e862  placement     51755  -17.6     -97.2     --         --        --  
 C5   9e222f6  clock tree    51755  -1.8      -1.8      +7.1       --        --    14060     c5-r6
 R6   9e222f6  global route  51755  -30.8     -1135.7   -10.9      0         --    14060     c5-r6
 R6   9e222f6  detail route  51755  --        --        --         0         1550  14060     c5-r6
+C7   27e15b5  clock tree    51755  -1.2      -2.2      -1.1       --        --    --        c7-s10
+C7   f5b8b18  clock tree    51755  +9.1      0         -1.1       --        --    13606     c7-s10
+S8   5849966  clock tree    51755  +9.1      0         -1.1       --        --    13606     c7-s10
+S8   5849966  global route  51755  +14.8     0         +9.6       0         --    13670     c7-s10
+S8   5849966  sign-off      51755  +30.4     0         -9.1       0         0     --        c7-s10
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 Area counts cells and macros after synthesis (P4: 7,502 um2 of cells and
