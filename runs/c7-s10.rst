@@ -155,3 +155,52 @@ at TT
 =====================  ===================  ===================
 
 Global-route repair also keeps 20 ps of hold margin instead of 10.
+
+Power, IR drop and the ECO period on S8
+---------------------------------------
+
+With the workload named as ``test=workload,seed=1``, ``signoff run --only
+power,ir`` on S8's database (configuration of 31d14ba, otherwise S8's files)
+gave:
+
+.. code-block:: text
+
+   figures: power_mw=143.98 (macro 114.25, internal 80.49, switching 12.05, leakage 2.43, clock 6.26)
+   fail drop/VDD: 3.1951 % (at most 3), 22.4 mV at g_reference[1].u_window.bank_pair[2].u_bank_odd.u_macro
+   fail drop/VSS: 3.1549 % (at most 3), 22.1 mV at g_reference[0].u_window.bank_pair[0].u_bank_odd.u_macro
+
+That is the plan's 150 mW estimate (R8), and the drop is worst over the
+windows, as the plan expected. The grid needs more M5 and M6 straps over the
+two windows before the grid is frozen.
+
+The final stage timed S8's routed base at the ECO period of 809.39 ps on its
+own extraction (R9):
+
+.. code-block:: text
+
+   setup_wns_slow -1.0
+   setup_tns_slow -1.6
+   failing_endpoints 2
+   cells_on_failing_paths 41
+
+S10
+---
+
+S10 ran ``make signoff`` on a clean checkout of 31d14ba. The tree stage
+ended at +27.0 ps of setup and +4.4 ps of hold at FF (-4.4 ps at the ECO
+period), but with 6,274 hold buffers, and global-route repair with its 20 ps
+hold margin added 5,524 more for 6,230 endpoints. Detailed routing started
+from 17,807 violations, was at 243 after 11 passes and 1 after 52, and its
+53rd pass had run on one thread for nearly half an hour when this record was
+written. S10 therefore gives no sign-off figure yet.
+
+Next
+----
+
+* Hold buffers: the scan shift paths between chain neighbours take most of
+  them. Chain order by clock arrival as well as by placement, and a hold
+  margin at global route on the paths that the routed clock moves rather
+  than on every endpoint, should bring the count back near S8's 3,900.
+* The grid over the windows (IR drop 3.20%).
+* S10's sign-off figures for the tree of 31d14ba: port skew, clock slew and
+  hold.

@@ -8,6 +8,7 @@ clocks are propagated, and the area includes the tree and the repair buffers.
 R6's detailed route was stopped in its fourth pass, so its DRC figure is the
 router's count at that point, not a result. Sign-off rows give signoff's own
 slack on extracted parasitics (setup at SS, hold at FF) and its DRC count.
+S10's DRC figure is the router's count in its 53rd pass, still running.
 
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 Run  Commit   Stage         Cells  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area um2  Record
@@ -23,6 +24,9 @@ C7   f5b8b18  clock tree    51755  +9.1      0         -1.1       --        --  
 S8   5849966  clock tree    51755  +9.1      0         -1.1       --        --    13606     c7-s10
 S8   5849966  global route  51755  +14.8     0         +9.6       0         --    13670     c7-s10
 S8   5849966  sign-off      51755  +30.4     0         -9.1       0         0     --        c7-s10
+S10  31d14ba  clock tree    51755  +27.0     0         +4.4       --        --    13639     c7-s10
+S10  31d14ba  global route  51755  +11.9     0         +16.9      0         --    --        c7-s10
+S10  31d14ba  detail route  51755  --        --        --         0         1     --        c7-s10
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 Area counts cells and macros after synthesis (P4: 7,502 um2 of cells and
