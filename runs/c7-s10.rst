@@ -101,6 +101,13 @@ The project's own checks passed on the routed design: the floorplan check
 (utilization 51.5% without fillers, SLVT 12.4% of 59,304 logic cells, pins,
 keep-outs and chains), the shift through all nine chains of the routed
 netlist (1,809 bits, 129 s in Icarus) and the four-state reset simulation.
+The SLVT count, new in the floorplan check, fails as it should on a copy of
+S8's placement with every other RVT cell swapped to SLVT:
+
+.. code-block:: text
+
+   SLVT 22846 of 51821 logic cells, 44.1% (allowed 25%)
+   VIOLATION SLVT share 44.1%
 
 ``signoff run`` gave SIGNOFF FAIL with 20 checks passing, among them drc
 (on the 62 windows that it drew of the die's 308), lvs, routing, equiv, rtl,
