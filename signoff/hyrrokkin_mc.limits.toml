@@ -90,3 +90,10 @@ load_ff = 10
 figure = "full_rate_share"
 value = "bench_pixels_per_clock / bench_lanes"
 min = 0.99
+
+# Outline, frozen at RTL freeze: 48% starting utilization of 12,746 um2 of
+# cells and macros gives a core of 205.74 x 129.06 um (1.59:1, long edge
+# south) and a die of 210.06 x 133.38 um.
+[[goal]]
+figure = "die_area_um2"
+max = 28050
