@@ -1,6 +1,7 @@
 # Clock tree stage: tree with the macros on the register tree, then repair at both corners
 source $::env(BLOCK_CONFIG)
 source $block_dir/cts.tcl
+source flow/scan.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $flow_threads
 
@@ -89,6 +90,14 @@ proc buffer_clock_pin {port master} {
 set root_nets {}
 foreach port $clock_ports {
     lappend root_nets [buffer_clock_pin $port $root_pin_buffer]
+}
+
+# The root buffers are legalized at their pins and then locked. Left free,
+# they were moved to the tree's centre, and the port's own weak driver then
+# took a 100 um wire (132 ps and 212 ps of slew at the slow corner).
+detailed_placement
+foreach port $clock_ports {
+    [$block findInst ${port}_root_buffer] setPlacementStatus LOCKED
 }
 
 # Clock gate copies
@@ -260,6 +269,133 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_func_constraints
+
+# Arrival of a pin's rising clock edge at a corner, in ps
+proc clock_arrival_at {iterm corner {clock core}} {
+    sta::worst_slack_cmd max
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set vertex [lindex [$pin vertices] end]
+    set times [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $times $clock $corner]} {
+        return ""
+    }
+    return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+proc distance_to_net {x y net} {
+    set best 1e18
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] px py
+        set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+    }
+    return $best
+}
+
+# Tree nets of the core clock with their arrival at the slow corner
+proc core_tree_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match macro_clock_* [$net getName]]} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set arrival [clock_arrival_at $driver slow]
+        if {$arrival ne ""} {
+            lappend found [list $net $arrival]
+        }
+    }
+    return $found
+}
+
+# Moves a clock input pin to the nearby tree net that brings its arrival
+# forward by about advance ps at the slow corner
+proc advance_clock_pin {mover advance tree_nets} {
+    global added_loads
+    set block [ord::get_db_block]
+    set desired [expr {[clock_arrival_at $mover slow] - $advance}]
+    lassign [[$mover getInst] getLocation] x y
+    set best ""
+    set best_cost 1e18
+    foreach entry $tree_nets {
+        lassign $entry net arrival
+        if {$arrival > $desired + 10 || $net eq [$mover getNet]
+            || ([dict exists $added_loads $net] && [dict get $added_loads $net] >= 2)
+            || [llength [$net getITerms]] > 12} {
+            continue
+        }
+        set cost [expr {abs($desired - $arrival) + 0.15 * [distance_to_net $x $y $net] / double([$block getDbUnitsPerMicron])}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    $mover disconnect
+    $mover connect $best
+    dict incr added_loads $best
+    return [$best getName]
+}
+
+# Macro clocks ahead of the registers
+# The macros hold their inputs for 50 ps, so a macro clocked with the
+# registers needs a chain of hold buffers on every write data pin. Each macro
+# clock is moved up the tree until it arrives macro_clock_lead ahead of the
+# register mean at the slow corner: a window's gate is hung on an earlier
+# tree net, and a vector macro's buffer likewise.
+lassign [::clock_arrival::measure core] clock_name register_pins register_means
+set register_mean [expr {[dict get $register_means slow] * 1e12}]
+set tree_nets [core_tree_nets]
+set added_loads [dict create]
+foreach buffer [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$buffer getName]]} {
+        continue
+    }
+    set macro_arrival 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set macro_arrival [expr {max($macro_arrival, [clock_arrival_at $iterm slow])}]
+        }
+    }
+    set advance [expr {$macro_arrival - ($register_mean - $macro_clock_lead)}]
+    if {$advance < 5} {
+        continue
+    }
+    set mover [$buffer findITerm A]
+    set driver [net_driver [$mover getNet]]
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]] && [llength [[$mover getNet] getITerms]] == 2} {
+        set mover [[$driver getInst] findITerm CLK]
+    }
+    set moved [advance_clock_pin $mover $advance $tree_nets]
+    puts [format "%s: macros at %.1f ps, %s moved to %s" [$buffer getName] $macro_arrival [[$mover getInst] getName] $moved]
+}
+estimate_parasitics -placement
+
+# Chains in arrival order
+lassign [::clock_arrival::measure core] clock_name register_pins register_means
+set fast_arrivals [dict create]
+foreach clock {core hclk} {
+    lassign [::clock_arrival::measure $clock] clock_name pins means
+    dict for {pin corners} $pins {
+        dict set fast_arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [expr {[dict get $corners fast] * 1e12}]
+    }
+}
+set chain_report [open $out/cts_chains.txt w]
+puts $chain_report "chain flops hops_to_a_later_bin_before after"
+foreach bit {0 1 2 3 4 5 6 7 8} {
+    set clock [expr {$bit == 8 ? "hclk" : "core_clk"}]
+    set result [reorder_scan_chain "scan_in\[$bit\]" "scan_out\[$bit\]" $clock $fast_arrivals \
+        $scan_arrival_bin [expr {int($scan_band * [$block getDbUnitsPerMicron])}] {core_rst_n}]
+    puts $chain_report $result
+}
+puts $chain_report "buffers left without loads and removed: [remove_unloaded_buffers]"
+close $chain_report
+puts [exec cat $out/cts_chains.txt]
+estimate_parasitics -placement
 report_clock_latency > $out/cts_latency.txt
 report_clock_skew -digits 1 >> $out/cts_latency.txt
 

@@ -74,12 +74,31 @@ write_db $out/grt.odb
 check_antennas -report_file $out/route_antenna.rpt
 
 # Detailed route
-detailed_route -output_drc $out/route_drc.rpt -verbose 1
+# The passes are bounded, so a run that does not converge stops with its
+# violation report instead of running on.
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_passes -verbose 1
 set violations 0
 if {[file exists $out/route_drc.rpt]} {
     set violations [llength [regexp -all -inline {violation type} [exec cat $out/route_drc.rpt]]]
 }
 puts "router violations: $violations"
+
+# Violations left by rule and layer
+if {$violations > 0} {
+    set counts [dict create]
+    set rule ""
+    foreach line [split [exec cat $out/route_drc.rpt] \n] {
+        if {[regexp {violation type: (.*)} $line -> rule]} {
+            set rule [string trim $rule]
+        } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+            dict incr counts "$rule $layer"
+            puts "violation $rule on $layer at $box"
+        }
+    }
+    dict for {key count} $counts {
+        puts "violations $key: $count"
+    }
+}
 write_db $out/droute.odb
 
 # Fill. Plain fillers only, since decap cells placed after routing can

@@ -293,3 +293,191 @@ proc stitch_scan_chains {chains async_ports band} {
     }
     return $report
 }
+
+# The scan pins that a net reaches through buffers and inverters: SI pins of
+# scan flops and the named output port
+proc scan_loads {net scan_out} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $scan_out} {
+                lappend found $bterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $iterm
+            } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend nets [net_of [$iterm getInst] Y]
+            }
+        }
+    }
+    return $found
+}
+
+# Flops of a chain in shift order, with the net that feeds its first flop
+proc trace_scan_chain {scan_in scan_out} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $scan_in] getNet]
+    set first [lindex [scan_loads $net $scan_out] 0]
+    set start [$first getNet]
+    set members {}
+    while {1} {
+        set loads [scan_loads $net $scan_out]
+        if {[llength $loads] != 1} {
+            error "chain from $scan_in forks or breaks after [llength $members] flops"
+        }
+        set load [lindex $loads 0]
+        if {[string match *BTerm* $load]} {
+            break
+        }
+        lappend members [$load getInst]
+        set net [net_of [$load getInst] QN]
+        if {[llength $members] > 100000} {
+            error "chain from $scan_in loops"
+        }
+    }
+    return [list $members $start $net]
+}
+
+# Buffers and inverters that a restitch left without loads
+proc remove_unloaded_buffers {} {
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [net_of $inst Y]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set again 1
+            }
+        }
+    }
+    return $removed
+}
+
+# Chain order by clock arrival
+# Once the tree is built, each chain is reordered so that shift paths run
+# from later to earlier clock arrivals, in steps of one arrival bin, and
+# flops of one leaf net follow each other. Such shift paths need no hold
+# buffers. Membership, the synchronizer pairs and the rule for chain ends
+# stay as stitched at placement.
+proc reorder_scan_chain {scan_in scan_out clock arrivals bin band async_ports} {
+    lassign [trace_scan_chain $scan_in $scan_out] members start_net last_net
+
+    # Units: a synchronizer pair moves as one
+    set follower [dict create]
+    set captures {}
+    foreach inst $members {
+        if {[takes_foreign $inst $clock $async_ports]} {
+            set next [single_follower $inst]
+            if {$next eq "" || $next ni $members} {
+                lappend captures $inst
+            } else {
+                dict set follower $inst $next
+            }
+        }
+    }
+    set seconds [dict values $follower]
+
+    # Leaf nets with their mean arrival and centre
+    set leaves [dict create]
+    set leaf_arrivals [dict create]
+    foreach inst $members {
+        lassign [$inst getLocation] x y
+        set leaf [[net_of $inst CLK] getName]
+        dict lappend leaves $leaf [list $x $y]
+        dict lappend leaf_arrivals $leaf [dict get $arrivals [$inst getName]]
+    }
+    set centre [dict create]
+    dict for {leaf points} $leaves {
+        set times [dict get $leaf_arrivals $leaf]
+        dict set leaf_arrivals $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set row [expr {int($y / $band)}]
+        dict set centre $leaf [list $row [expr {$row % 2 ? -$x : $x}]]
+    }
+
+    set units {}
+    set late_before 0
+    set previous ""
+    foreach inst $members {
+        set arrival [dict get $arrivals [$inst getName]]
+        if {$previous ne "" && $arrival > $previous + $bin} {
+            incr late_before
+        }
+        set previous $arrival
+        if {$inst in $seconds} {
+            continue
+        }
+        set leaf [[net_of $inst CLK] getName]
+        lassign [$inst getLocation] x y
+        set row [expr {int($y / $band)}]
+        lassign [dict get $centre $leaf] leaf_row leaf_key
+        set unit [list $inst]
+        if {[dict exists $follower $inst]} {
+            lappend unit [dict get $follower $inst]
+        }
+        lappend units [list [expr {-int(floor([dict get $leaf_arrivals $leaf] / $bin))}] $leaf_row $leaf_key $leaf \
+            [expr {$row % 2 ? -$x : $x}] $unit]
+    }
+    set units [lsort -integer -index 4 $units]
+    set units [lsort -index 3 $units]
+    set units [lsort -integer -index 2 $units]
+    set units [lsort -integer -index 1 $units]
+    set units [lsort -integer -index 0 $units]
+    set sequence [concat {*}[lmap unit $units {lindex $unit 5}]]
+    for {set index [expr {[llength $sequence] - 1}]} {$index > 0} {incr index -1} {
+        set last [lindex $sequence $index]
+        if {$last ni $captures && ![dict exists $follower $last]} {
+            break
+        }
+    }
+    if {$index < [llength $sequence] - 1} {
+        set sequence [concat [lrange $sequence 0 $index-1] [lrange $sequence $index+1 end] [list [lindex $sequence $index]]]
+    }
+
+    # Stitch again
+    set net $start_net
+    set late_after 0
+    set previous ""
+    foreach inst $sequence {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $net
+        set net [net_of $inst QN]
+        set arrival [dict get $arrivals [$inst getName]]
+        if {$previous ne "" && $arrival > $previous + $bin} {
+            incr late_after
+        }
+        set previous $arrival
+    }
+    set end ""
+    foreach bterm [$last_net getBTerms] {
+        if {[$bterm getName] eq $scan_out} {
+            set end $bterm
+        }
+    }
+    foreach iterm [$last_net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
+            && [llength [scan_loads [net_of [$iterm getInst] Y] $scan_out]] > 0} {
+            set end $iterm
+        }
+    }
+    $end disconnect
+    $end connect $net
+    return [list $scan_in [llength $sequence] $late_before $late_after]
+}

@@ -29,6 +29,15 @@ set cts_insertion_delay 1
 set macro_clock_pins {rclk wclk clk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
 
+# Macro clocks lead the register mean at the slow corner by this much, which
+# covers the macros' 50 ps input hold at the fast corner.
+set macro_clock_lead 60
+
+# Chains are reordered after the tree in bins of fast-corner arrival, each
+# bin swept in serpentine bands as at placement.
+set scan_arrival_bin 6
+set scan_band 10.8
+
 # Repair
 set hold_margin 10
 
@@ -44,8 +53,17 @@ set setup_margin 30
 set eco_period 809.39
 
 # Hold buffers. The platform's *xp* pattern bars the HB delay cells, so they
-# are freed for hold repair alone.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# are freed for hold repair alone. Repair takes its hold buffers from the
+# least leaky threshold only, so every threshold's HB cells are freed.
+set hold_cells {}
+foreach tag {L R SL} {
+    foreach size {1 2 3 4} {
+        lappend hold_cells HB${size}xp67_ASAP7_75t_$tag
+    }
+}
+
+# Detailed routing passes. S8 converged in eight.
+set droute_passes 30
 
 set flow_threads 8
 

@@ -16,9 +16,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# M6 and M8 both run east-west, so short M7 straps under the M9 straps join
-# them. They take one M7 track pair in every 21.6 um from signals.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 21.6 -offset 2.528
+# M6 and M8 both run east-west, so M7 straps join them, one pair under each
+# M9 pair and one midway. At 21.6 um the M6 run to the next M7 strap gave
+# 3.2% of drop at the window macros, over the 3% limit.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 10.8 -offset 2.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 
