@@ -16,7 +16,8 @@ OPENROAD_WIDE := openroad -exit -no_init -threads 8
 RUNTIMES := $(BUILD_DIR)/runtimes.txt
 
 BLOCK_FILES := $(BLOCK_CONFIG) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.txt flow/$(DESIGN)/pdn.tcl
-SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+FUNC_SDC := constraints/$(DESIGN)_func.sdc /opt/signoff/sdc.tcl
+SDC_FILES := $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc
 IMAGE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_256x34.lef
@@ -29,38 +30,97 @@ define stage
 	echo "$(3) $$(( $$(date +%s) - start )) s" | tee -a $(RUNTIMES)
 endef
 
-.PHONY: synth floorplan place check-floorplan cts route final signoff ci model-check clean
+# Stage keys
+# A stage's outputs depend on its key file only, and on the stage before it
+# as an order-only prerequisite. Each key holds the key of the stage before
+# it, so a change of content reruns its stage and every later one, and dates
+# never do. Key recipes begin with + so that make -n and make -q see fresh keys.
+KEYS := $(BUILD_DIR)/keys
+YOSYS_VERSION = $(shell yosys -V)
+OPENROAD_VERSION = $(strip $(shell openroad -version))
+KLAYOUT_VERSION = $(shell klayout -v)
+
+# Key: earlier stage, input files, make variables
+stage_key = scripts/stage_key.sh $(foreach earlier,$(1),-k $(KEYS)/$(earlier).key) \
+	$(foreach name,$(3),-v '$(name)=$($(name))') $@ $(2)
+# The done record is removed first, so a failed run never leaves one
+begin_stage = @rm -f $(KEYS)/$(1).done
+end_stage = @cp $(KEYS)/$(1).key $(KEYS)/$(1).done
+
+.PHONY: synth floorplan place check-floorplan cts route final signoff ci model-check clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png check-floorplan
 
-$(BUILD_DIR)/synth.v: $(RTL_FILES) flow/synth.tcl $(BLOCK_CONFIG)
-	$(call stage,900,yosys -c flow/synth.tcl,synth)
+$(KEYS)/synth.key: FORCE
+	+@$(call stage_key,,$(RTL_FILES) flow/synth.tcl $(BLOCK_CONFIG) $(PLATFORM) \
+		$(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(FLOW_HOME)/scripts/abc_speed.script,CORE_PERIOD YOSYS_VERSION)
 
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v flow/load.tcl flow/floorplan.tcl flow/scan.tcl flow/queries.tcl \
-		scripts/check_floorplan.tcl $(BLOCK_FILES) $(SDC_FILES)
+$(BUILD_DIR)/synth.v: $(KEYS)/synth.key
+	$(call begin_stage,synth)
+	$(call stage,900,yosys -c flow/synth.tcl,synth)
+	$(call end_stage,synth)
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
+	+@$(call stage_key,synth,flow/load.tcl flow/floorplan.tcl flow/scan.tcl flow/queries.tcl \
+		scripts/check_floorplan.tcl $(BLOCK_FILES) $(SDC_FILES),CORE_PERIOD OPENROAD OPENROAD_VERSION)
+
+$(BUILD_DIR)/floorplan.odb: $(KEYS)/floorplan.key | $(BUILD_DIR)/synth.v
+	$(call begin_stage,floorplan)
 	$(call stage,600,$(OPENROAD) flow/floorplan.tcl,floorplan)
 	ODB=$@ $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+	$(call end_stage,floorplan)
 
-$(BUILD_DIR)/place.odb: $(BUILD_DIR)/floorplan.odb flow/place.tcl
+$(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
+	+@$(call stage_key,floorplan,flow/load.tcl flow/scan.tcl flow/place.tcl $(BLOCK_CONFIG) $(FUNC_SDC), \
+		CORE_PERIOD OPENROAD OPENROAD_VERSION)
+
+$(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def &: $(KEYS)/place.key | $(BUILD_DIR)/floorplan.odb
+	$(call begin_stage,place)
 	$(call stage,1200,$(OPENROAD) flow/place.tcl,place)
+	$(call end_stage,place)
 
-$(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/image.py
+$(KEYS)/place_image.key: $(KEYS)/place.key FORCE
+	+@$(call stage_key,place,flow/image.py,IMAGE_LEFS KLAYOUT_VERSION)
+
+$(BUILD_DIR)/place.png: $(KEYS)/place_image.key | $(BUILD_DIR)/place.def
+	$(call begin_stage,place_image)
 	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/place.def -rd image=$@ -rd lefs="$(IMAGE_LEFS)"
+	$(call end_stage,place_image)
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/place.odb flow/cts.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
+$(KEYS)/cts.key: $(KEYS)/place.key FORCE
+	+@$(call stage_key,place,flow/cts.tcl flow/scan.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+		CORE_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
+
+$(BUILD_DIR)/cts.odb: $(KEYS)/cts.key | $(BUILD_DIR)/place.odb
+	$(call begin_stage,cts)
 	$(call stage,3600,$(OPENROAD_WIDE) flow/cts.tcl,cts)
+	$(call end_stage,cts)
 
-$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb flow/route.tcl flow/$(DESIGN)/cts.tcl
+$(KEYS)/route.key: $(KEYS)/cts.key FORCE
+	+@$(call stage_key,cts,flow/route.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+		CORE_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
+
+$(BUILD_DIR)/route.odb: $(KEYS)/route.key | $(BUILD_DIR)/cts.odb
+	$(call begin_stage,route)
 	$(call stage,10800,$(OPENROAD_WIDE) flow/route.tcl,route)
+	$(call end_stage,route)
 
-$(BUILD_DIR)/final.def: $(BUILD_DIR)/route.odb flow/final.tcl flow/$(DESIGN)/cts.tcl constraints/$(DESIGN)_func.sdc
+$(KEYS)/final.key: $(KEYS)/route.key FORCE
+	+@$(call stage_key,route,flow/final.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+		CORE_PERIOD OPENROAD OPENROAD_VERSION)
+
+FINAL_VIEWS := $(foreach view,def odb v spef,$(BUILD_DIR)/final.$(view))
+
+$(FINAL_VIEWS) &: $(KEYS)/final.key | $(BUILD_DIR)/route.odb
+	$(call begin_stage,final)
 	$(call stage,600,$(OPENROAD) flow/final.tcl,final)
+	$(call end_stage,final)
 
 # The fake macros have no layout, so their cells may stay empty in the GDS.
 # The .lyt names its LEFs relative to the DEF's folder.
@@ -69,15 +129,26 @@ STREAM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_256x34.lef
 STREAM_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def
+$(KEYS)/gds.key: $(KEYS)/final.key FORCE
+	+@$(call stage_key,final,$(FLOW_HOME)/util/generate_klayout_tech.py $(FLOW_HOME)/util/def2stream.py, \
+		STREAM_LEFS STREAM_GDS KLAYOUT_VERSION)
+
+$(BUILD_DIR)/final.gds: $(KEYS)/gds.key | $(BUILD_DIR)/final.def
+	$(call begin_stage,gds)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 		--output $(BUILD_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD_DIR)
 	$(call stage,1200,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
 		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,gds)
+	$(call end_stage,gds)
 
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/image.py
+$(KEYS)/final_image.key: $(KEYS)/final.key FORCE
+	+@$(call stage_key,final,flow/image.py,IMAGE_LEFS KLAYOUT_VERSION)
+
+$(BUILD_DIR)/final.png: $(KEYS)/final_image.key | $(BUILD_DIR)/final.def
+	$(call begin_stage,final_image)
 	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/final.def -rd image=$@ -rd wires=1 -rd lefs="$(IMAGE_LEFS)"
+	$(call end_stage,final_image)
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log
