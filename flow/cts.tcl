@@ -313,7 +313,6 @@ proc core_tree_nets {} {
 # Moves a clock input pin to the nearby tree net that brings its arrival
 # forward by about advance ps at the slow corner
 proc advance_clock_pin {mover advance tree_nets} {
-    global added_loads
     set block [ord::get_db_block]
     set desired [expr {[clock_arrival_at $mover slow] - $advance}]
     lassign [[$mover getInst] getLocation] x y
@@ -321,9 +320,7 @@ proc advance_clock_pin {mover advance tree_nets} {
     set best_cost 1e18
     foreach entry $tree_nets {
         lassign $entry net arrival
-        if {$arrival > $desired + 10 || $net eq [$mover getNet]
-            || ([dict exists $added_loads $net] && [dict get $added_loads $net] >= 2)
-            || [llength [$net getITerms]] > 12} {
+        if {$arrival > $desired + 10 || $net eq [$mover getNet] || [llength [$net getITerms]] > 12} {
             continue
         }
         set cost [expr {abs($desired - $arrival) + 0.15 * [distance_to_net $x $y $net] / double([$block getDbUnitsPerMicron])}]
@@ -337,7 +334,6 @@ proc advance_clock_pin {mover advance tree_nets} {
     }
     $mover disconnect
     $mover connect $best
-    dict incr added_loads $best
     return [$best getName]
 }
 
@@ -350,7 +346,6 @@ proc advance_clock_pin {mover advance tree_nets} {
 lassign [::clock_arrival::measure core] clock_name register_pins register_means
 set register_mean [expr {[dict get $register_means slow] * 1e12}]
 set tree_nets [core_tree_nets]
-set added_loads [dict create]
 foreach buffer [$block getInsts] {
     if {![string match macro_clock_buffer_* [$buffer getName]]} {
         continue
