@@ -47,7 +47,7 @@ stage_key = scripts/stage_key.sh $(foreach earlier,$(1),-k $(KEYS)/$(earlier).ke
 begin_stage = @rm -f $(KEYS)/$(1).done
 end_stage = @cp $(KEYS)/$(1).key $(KEYS)/$(1).done
 
-.PHONY: synth floorplan place check-floorplan cts route final signoff ci model-check clean FORCE
+.PHONY: synth floorplan place check-floorplan cts route post-route final signoff ci model-check clean FORCE
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -91,6 +91,7 @@ $(BUILD_DIR)/place.png: $(KEYS)/place_image.key | $(BUILD_DIR)/place.def
 
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+post-route: $(BUILD_DIR)/post_route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
 $(KEYS)/cts.key: $(KEYS)/place.key FORCE
@@ -111,13 +112,23 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key | $(BUILD_DIR)/cts.odb
 	$(call stage,10800,$(OPENROAD_WIDE) flow/route.tcl,route)
 	$(call end_stage,route)
 
-$(KEYS)/final.key: $(KEYS)/route.key FORCE
-	+@$(call stage_key,route,flow/final.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+# Post-route ECO: repair on extracted parasitics, incremental route
+$(KEYS)/post_route.key: $(KEYS)/route.key FORCE
+	+@$(call stage_key,route,flow/post_route.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+		CORE_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
+
+$(BUILD_DIR)/post_route.odb: $(KEYS)/post_route.key | $(BUILD_DIR)/route.odb
+	$(call begin_stage,post_route)
+	$(call stage,7200,$(OPENROAD_WIDE) flow/post_route.tcl,post_route)
+	$(call end_stage,post_route)
+
+$(KEYS)/final.key: $(KEYS)/post_route.key FORCE
+	+@$(call stage_key,post_route,flow/final.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
 		CORE_PERIOD OPENROAD OPENROAD_VERSION)
 
 FINAL_VIEWS := $(foreach view,def odb v spef,$(BUILD_DIR)/final.$(view))
 
-$(FINAL_VIEWS) &: $(KEYS)/final.key | $(BUILD_DIR)/route.odb
+$(FINAL_VIEWS) &: $(KEYS)/final.key | $(BUILD_DIR)/post_route.odb
 	$(call begin_stage,final)
 	$(call stage,600,$(OPENROAD) flow/final.tcl,final)
 	$(call end_stage,final)

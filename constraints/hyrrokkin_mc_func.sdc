@@ -23,7 +23,11 @@ set_clock_groups -asynchronous -allow_paths -group [get_clocks core] -group [get
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written without input drivers, because the
+# model would count each driving cell into its arcs and the top adds its own.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports {vec_ready credit_* scan_out*}]
 set_load 10 [get_ports {pix_valid pix_data* ahb_hrdata* ahb_hreadyout ahb_hresp}]
 

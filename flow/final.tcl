@@ -14,7 +14,7 @@ foreach lib [concat [vt_libs FF] $macro_libs] {
     read_liberty -corner fast $lib
 }
 
-read_db $out/route.odb
+read_db $out/post_route.odb
 
 # Views. They are written ahead of extraction, which drops the router's patches.
 write_db $out/final.odb

@@ -41,10 +41,10 @@ set scan_band 10.8
 # Repair
 set hold_margin 10
 
-# Routed clock wires move the arrivals, so global-route repair keeps a wider
-# hold margin. With 10 ps there, 62 endpoints missed hold by up to 9.1 ps
-# after routing.
-set route_hold_margin 20
+# Global-route repair keeps the tree's hold margin. What the routed clock
+# then moves is repaired after detailed routing on extracted parasitics. A
+# 20 ps margin here took 4,033 hold buffers, 3,457 of them on shift paths.
+set route_hold_margin 10
 set hold_buffer_percent 20
 
 # Setup is repaired 30 ps past the base period, the 32.4 ps that the ECO
