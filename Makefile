@@ -161,19 +161,111 @@ $(BUILD_DIR)/final.png: $(KEYS)/final_image.key | $(BUILD_DIR)/final.def
 	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/final.def -rd image=$@ -rd wires=1 -rd lefs="$(IMAGE_LEFS)"
 	$(call end_stage,final_image)
 
+# Hand-off views: a session for each corner and each mode
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_ENV = VIEWS_ODB=$(BUILD_DIR)/final.odb VIEWS_SPEF=$(BUILD_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR)
+VIEW_FILES = $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+	$(foreach view,lef v spef gds,$(VIEWS_DIR)/$(DESIGN).$(view))
+
+.PHONY: views eco eco-checks eco-signoff eco-views
+views: $(VIEW_FILES)
+
+$(KEYS)/views.key: $(KEYS)/final.key FORCE
+	+@$(call stage_key,final,flow/views.tcl $(BLOCK_CONFIG) $(SDC_FILES),CORE_PERIOD OPENROAD OPENROAD_VERSION)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(KEYS)/views.key | $(FINAL_VIEWS)
+	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=$* VIEWS=liberty $(OPENROAD) flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(KEYS)/views.key | $(FINAL_VIEWS)
+	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(KEYS)/views.key | $(FINAL_VIEWS)
+	$(call stage,600,env $(VIEWS_ENV) VIEWS_CORNER=TT VIEWS='lef verilog' $(OPENROAD) flow/views.tcl,views_abstract)
+
+$(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/final.%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ECO revision at 1.2355 GHz
+# Its rounds run on the base's final database through the post-route stage,
+# in a build folder of their own, and the revision then goes through the
+# same final, GDS and view steps.
+ECO_DIR := build/$(DESIGN)_eco
+ECO_PERIOD := 809.39
+ECO_KEYS := $(ECO_DIR)/keys
+ECO_ENV := BUILD_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD)
+ECO_FILES := eco/round1.tcl eco/$(DESIGN)_func.sdc
+
+eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
+
+$(ECO_KEYS)/eco_round.key: $(KEYS)/final.key FORCE
+	+@$(call stage_key,final,$(ECO_FILES) flow/post_route.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+		ECO_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
+
+$(ECO_DIR)/post_route.odb: $(ECO_KEYS)/eco_round.key | $(BUILD_DIR)/final.odb
+	@rm -f $(ECO_KEYS)/eco_round.done
+	@mkdir -p $(ECO_DIR)
+	@start=$$(date +%s); \
+	$(ECO_ENV) ECO_INPUT=$(BUILD_DIR)/final.odb ECO_OUTPUT=$@ ECO_EDITS=eco/round1.tcl \
+		timeout 7200 $(OPENROAD_WIDE) flow/post_route.tcl 2>&1 | tee $(ECO_DIR)/post_route.log; \
+	echo "eco_round $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/runtimes.txt
+	@cp $(ECO_KEYS)/eco_round.key $(ECO_KEYS)/eco_round.done
+
+$(ECO_KEYS)/eco_final.key: $(ECO_KEYS)/eco_round.key FORCE
+	+@scripts/stage_key.sh -k $(ECO_KEYS)/eco_round.key -v 'ECO_PERIOD=$(ECO_PERIOD)' -v 'OPENROAD=$(OPENROAD)' \
+		$@ flow/final.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC)
+
+ECO_FINAL := $(foreach view,def odb v spef,$(ECO_DIR)/final.$(view))
+
+$(ECO_FINAL) &: $(ECO_KEYS)/eco_final.key | $(ECO_DIR)/post_route.odb
+	@rm -f $(ECO_KEYS)/eco_final.done
+	$(ECO_ENV) timeout 600 $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_DIR)/final.log
+	@cp $(ECO_KEYS)/eco_final.key $(ECO_KEYS)/eco_final.done
+
+$(ECO_DIR)/final.gds: $(ECO_KEYS)/eco_final.key | $(ECO_DIR)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(ECO_DIR)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(ECO_DIR)
+	env GDS_ALLOW_EMPTY='fake.*' timeout 1200 klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_DIR)/final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/gds.log
+
+$(ECO_DIR)/final.png: $(ECO_KEYS)/eco_final.key | $(ECO_DIR)/final.def
+	klayout -b -r flow/image.py -rd def_file=$(ECO_DIR)/final.def -rd image=$@ -rd wires=1 -rd lefs="$(IMAGE_LEFS)"
+
+# Touch limit, frozen grid and SLVT share against the base
+eco-checks: $(ECO_DIR)/final.odb
+	@failed=""; \
+	BASE_ODB=$(BUILD_DIR)/final.odb ECO_ODB=$< $(OPENROAD) scripts/eco_touch.tcl 2>&1 | tee $(ECO_DIR)/eco_touch.log || failed="$$failed eco_touch"; \
+	BASE_ODB=$(BUILD_DIR)/final.odb ECO_ODB=$< $(OPENROAD) scripts/grid_unchanged.tcl 2>&1 | tee $(ECO_DIR)/grid_unchanged.log || failed="$$failed grid_unchanged"; \
+	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(ECO_DIR)/check_final.log || failed="$$failed floorplan"; \
+	echo "ECO checks failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+eco-views:
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD)
+
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log
 
-# Whole sign-off: the flow to GDS, the project's own checks on the routed
-# design, then every check of signoff in both modes at both corners. An own
-# check that fails does not stop the run, and fails the target at the end.
+# Whole sign-off of both revisions: the flow to GDS, the project's own checks
+# on the routed design, every check of signoff in both modes at both corners,
+# then the ECO revision on the base's database with its own checks and
+# sign-off, and the hand-off views of both. A failing step does not stop the
+# run, and fails the target at the end.
 SIGNOFF_ARGS ?=
 signoff: final
 	@failed=""; \
 	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_final.log || failed="$$failed floorplan"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
+	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BUILD_DIR)/hold_buffers.txt || failed="$$failed hold-buffers"; \
 	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_DIR)/final.odb || failed="$$failed eco-scan-shift"; \
+	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory views eco-views || failed="$$failed views"; \
 	echo "own checks and sign-off failed:$${failed:- none}"; \
 	test -z "$$failed"
 

@@ -503,23 +503,41 @@ enable, and register groups with a common enable are gated too.
 Clock trees
 -----------
 
-Each clock port drives one BUFx16f beside its pin, and the tree builder puts
-an H-tree of BUFx12 below it, with leaf clusters of up to 20 sinks within
-60 um. Clock wires run on M4 to M7 and are estimated on M5, and the upper
-half of each tree carries a double-width, double-spacing rule.
+Each clock port drives one BUFx16f, which is placed beside its pin and locked
+there, and the tree builder puts an H-tree of BUFx12 below it, with leaf
+clusters of up to 20 sinks within 60 um. Clock wires run on M4 to M7 and are
+estimated on M5, and the upper half of each tree carries a double-width,
+double-spacing rule. Left free, the root buffer was moved to the tree's
+centre, and the port's own driver then took a 100 um wire, which put 132 ps
+and 212 ps of slew ahead of every register at the slow corner.
 
 The clock gates are not left as the RTL has them. A gate that drives more
 registers than one leaf buffer would is copied, and every copy is an ICGx5
 that drives at most 16 nearby registers with no buffer in between. The tree
 builder takes each copy as a sink whose insertion delay is the copy's own, so
-gated and free registers arrive together (on the placed database, 355 ps and
-366 ps on average at the slow corner, where gated subtrees built by the tree
-builder had arrived up to 300 ps late).
+gated and free registers arrive together.
 
 The macros' clock pins are kept out of the tree while it is built and then
 hung on it. The window macros' read and write clocks come from their gates
-through one BUFx16f for each bank pair, and the vector macros take the leaf
-net of their nearest register.
+through one BUFx16f for each bank pair, and the vector macros take a BUFx16f
+of their own. The macros hold their inputs for 50 ps, so each macro clock is
+then moved up the tree until it leads the register mean by about 60 ps at the
+slow corner (a window's gate, or a vector macro's buffer, is hung on an
+earlier tree net). Their write data then needs no hold buffers, and their
+reads gain the same time.
+
+Once the tree exists, each scan chain is reordered by clock arrival. The
+chain keeps its flops, its synchronizer pairs and its ends, but visits them
+in bins of 6 ps of fast-corner arrival from the latest to the earliest, each
+bin in serpentine bands and each leaf net's flops together. Every shift path
+then runs from a later or equal clock to an earlier one and needs no hold
+buffer.
+
+Hold repair uses the HB4xp67 delay cells. Repair takes its hold cells from the
+least leaky threshold only, so the HB cells of every threshold are freed for
+it. The tree and global route repair hold with 10 ps of margin. What the
+routed clock then moves is repaired after detailed routing, on extracted
+parasitics at both corners, by the post-route stage.
 
 Timing budget
 -------------
@@ -574,6 +592,7 @@ Power
 The supplies are VDD and VSS. M1 and M2 rails follow the rows, M5 and M6
 straps cross the core and the macros' M4 supply pins, and M8 and M9 straps
 carry the block's supply pins. M6 and M8 both run east to west, so narrow M7
-straps (0.544 um every 21.6 um) join them. Signals use M1 to M7. Sign-off adds 3 mW to
+straps (0.544 um every 10.8 um) join them. At 21.6 um the M6 run to the next
+M7 strap gave 3.2% of drop at the window macros. Signals use M1 to M7. Sign-off adds 3 mW to
 each window macro and 0.5 mW to each vector macro on top of their Liberty
 power. The static drop limit is 3% per rail, 21 mV at 0.7 V.

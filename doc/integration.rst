@@ -1,0 +1,286 @@
+Hyrrokkin-MC integration notes
+==============================
+
+Hyrrokkin-MC is one motion-compensation slice of the 8K120 frame-rate
+converter, hardened flat in ASAP7 as a block of 210.06 x 133.38 um with 18
+SRAM macros inside. The chip has two slices. Each slice exchanges fill,
+vector and credit traffic with the video hub along its south edge, sends
+output words to the frame writer from the east end of that edge, and is
+configured over AHB-Lite from its west edge. Its function and port protocol are in the
+specification (Hyrrokkin-MC specification) and the interface document
+(Hyrrokkin-MC interface).
+
+Views
+-----
+
+Each revision has its own folder of views under the build tree. The base
+revision's are in ``build/hyrrokkin_mc/views/`` and the ECO revision's in
+``build/hyrrokkin_mc_eco/views/``, with the same file names in both.
+
+==========================  ===========================================================================
+File                        Contents
+==========================  ===========================================================================
+``hyrrokkin_mc.lef``        abstract: outline, signal pins on M4 and M5, supply pins on M9, obstructions
+``hyrrokkin_mc_SS.lib``     timing model at SS (0.63 V, 100 C), library ``hyrrokkin_mc_SS``
+``hyrrokkin_mc_TT.lib``     timing model at TT (0.70 V, 25 C), library ``hyrrokkin_mc_TT``
+``hyrrokkin_mc_FF.lib``     timing model at FF (0.77 V, 0 C), library ``hyrrokkin_mc_FF``
+``hyrrokkin_mc.v``          routed netlist without fillers and taps
+``hyrrokkin_mc.spef``       extracted parasitics of the routed block (one set serves every corner)
+``hyrrokkin_mc_func.sdc``   functional constraints as signed off
+``hyrrokkin_mc_shift.sdc``  scan shift constraints as signed off
+``hyrrokkin_mc.gds``        layout
+==========================  ===========================================================================
+
+The cell is ``hyrrokkin_mc`` in every Liberty file. Each model is written in
+an OpenROAD session that has only its own corner's libraries loaded, because
+with several corners loaded the fast model gets the slow clock-to-output and
+hides hold misses at the top. A quick way to check that the right file is
+loaded is the clock-to-output of ``pix_valid`` into the smallest load of its
+table (1.44 fF). On an earlier routed base of the block
+(``build/exp_repair/route.odb``) it was 472.3 ps at SS, 349.7 ps at TT and
+279.5 ps at FF.
+
+The SDC files are written by ``write_sdc`` from the block's own constraints,
+so they name the block's ports and leaf pins, with numbers in ps and fF. The
+port budgets count from a register clock pin near the mean clock arrival
+(``-reference_pin``), which keeps them right at every corner.
+
+Revisions and rebuilding
+------------------------
+
+The base revision closes core at 1.188 GHz (841.75 ps). The ECO revision
+re-closes the same routed database at 1.2355 GHz (809.39 ps) by timing ECO.
+The ECO keeps the macros, pins, outline, power grid and clock-tree structure.
+It may size, swap, buffer and move cells and resize leaf clock buffers. The
+LEF is therefore the same for both revisions, while the Liberty, netlist,
+SPEF, SDC and GDS differ. A chip timed at 1.2355 GHz must use the ECO
+revision's views, since the base revision does not meet that period.
+
+========  =================================  =====================  ==================
+Revision  Views                              Core period            Rebuilt by
+========  =================================  =====================  ==================
+base      ``build/hyrrokkin_mc/views/``      841.75 ps, 1.188 GHz   ``make views``
+ECO       ``build/hyrrokkin_mc_eco/views/``  809.39 ps, 1.2355 GHz  ``make eco-views``
+========  =================================  =====================  ==================
+
+Both targets start from the revision's final database and parasitics. Each
+corner's model, the abstract with the netlist, and each mode's SDC are
+written in OpenROAD sessions of their own.
+
+Placement and pins
+------------------
+
+The block is placed unrotated (R0), with its south edge along the hub. Its
+origin should lie on a multiple of 0.048 um in both directions, so that the
+pins stay on the kit's M4 and M5 tracks. The abstract obstructs M1 to M8
+over the whole block, so the top routes nothing across it below M9. M9 holds
+only the block's supply pins and is not obstructed.
+
+Every signal pin sits on the die edge. South pins are on M5 and are 0.024 um
+wide and 0.192 um deep, west pins are on M4 and are 0.192 um deep and
+0.024 um wide. The north and east edges have no signal pins. Positions are
+pin centres in um from the block's lower-left corner, as the abstract gives
+them. Pins and outline are frozen, so these hold for both revisions.
+
+=====  ==========================  ====  =====  ======================
+Edge   Ports                       Pins  Layer  Centre (um)
+=====  ==========================  ====  =====  ======================
+south  ``prev_fill_data[0:59]``    60    M5     x = 10.620 to 21.372
+south  ``prev_fill_valid``         1     M5     x = 21.564
+south  ``prev_fill_last``          1     M5     x = 21.756
+south  ``prev_fill_addr[0:8]``     9     M5     x = 21.948 to 23.388
+south  ``prev_fill_data[60:119]``  60    M5     x = 40.332 to 53.052
+south  ``next_fill_data[0:59]``    60    M5     x = 80.748 to 91.548
+south  ``next_fill_valid``         1     M5     x = 91.740
+south  ``next_fill_last``          1     M5     x = 91.884
+south  ``next_fill_addr[0:8]``     9     M5     x = 92.076 to 93.564
+south  ``next_fill_data[60:119]``  60    M5     x = 110.460 to 123.228
+south  ``vec_valid``               1     M5     x = 151.548
+south  ``vec_data[0:33]``          34    M5     x = 151.788 to 159.708
+south  ``vec_ready``               1     M5     x = 159.948
+south  ``credit_prev``             1     M5     x = 174.636
+south  ``credit_next``             1     M5     x = 175.164
+south  ``pix_valid``               1     M5     x = 175.692
+south  ``pix_ready``               1     M5     x = 176.220
+south  ``pix_data[0:59]``          60    M5     x = 176.748 to 207.660
+west   ``ahb_hsel``                1     M4     y = 131.004
+west   ``ahb_htrans[0:1]``         2     M4     y = 130.524 to 130.044
+west   ``ahb_hwrite``              1     M4     y = 129.564
+west   ``ahb_hsize[0:2]``          3     M4     y = 129.132 to 128.172
+west   ``ahb_hready``              1     M4     y = 127.692
+west   ``ahb_haddr[0:11]``         12    M4     y = 127.260 to 122.076
+west   ``ahb_hwdata[0:31]``        32    M4     y = 121.596 to 107.100
+west   ``ahb_hrdata[0:31]``        32    M4     y = 106.620 to 92.124
+west   ``ahb_hreadyout``           1     M4     y = 91.644
+west   ``ahb_hresp``               1     M4     y = 91.164
+west   ``core_clk``                1     M4     y = 90.684
+west   ``core_rst_n``              1     M4     y = 90.252
+west   ``hclk``                    1     M4     y = 89.772
+west   ``hresetn``                 1     M4     y = 89.292
+west   ``scan_en``                 1     M4     y = 88.812
+west   ``scan_in[0:8]``            9     M4     y = 88.380 to 84.588
+west   ``scan_out[0:8]``           9     M4     y = 84.156 to 80.412
+=====  ==========================  ====  =====  ======================
+
+South pins run west to east and west pins north to south, in the hub's port
+order, so the hub's own pins can face the block one for one. Each window's
+fill pins sit under the channel between its banks, and the vector pins under
+the channel between the two vector memories, so no pin wire inside the block
+crosses a macro. Pins that share a span are spread evenly over it and
+snapped to the track, about 0.18 to 0.24 um apart under the windows and the
+vector buffer, 0.52 um apart at the pixel port and 0.47 um apart on the west
+edge.
+
+Supplies and IR drop
+--------------------
+
+The supplies are VDD and VSS. Each is one pin of ten straps on M9, 1.6 um
+wide, from y = 2.151 um to y = 131.229 um. The left edges of the VSS straps
+are at x = 3.36 + 21.6k um and those of VDD at x = 6.56 + 21.6k um
+(k = 0 to 9). M9 is the kit's top layer, so the top joins the block on M9
+itself, with its own M9 straps lined up on the pins. In a trial top
+built from this abstract, pdngen ended its M9 straps 2 um short of the
+block's pins at both ends, so the top's own script has to draw the last
+pieces of each strap onto the pins.
+
+Static IR drop inside the block is limited to 3% of the supply on each rail
+(21 mV at 0.7 V), measured from the M9 pins to the cells at the power of
+the block's workload run, with 3 mW added for each window memory and 0.5 mW
+for each vector memory. The chip's drop from its bumps to these pins adds
+to it, so the chip's own budget for the grid down to the block must leave
+room for the block's 3%. The workload run of the base revision (run S8)
+gave 144.0 mW, of which the macros took 114.2 mW. That figure is an estimate,
+because the macros' power comes from typical-only models and a fixed
+allowance per macro. On that run the drop was 3.20% on VDD and 3.15% on VSS,
+at the window macros, which is over the limit and stands as an open
+sign-off item.
+
+Clocks
+------
+
+============  ========  ===================================  ======================================
+Clock         Port      Period                               Note
+============  ========  ===================================  ======================================
+``core``      core_clk  841.75 ps (base), 809.39 ps (ECO)    pixel clock of 8K120 divided by four
+``hclk``      hclk      2.5 ns                               AHB fabric clock, asynchronous to core
+============  ========  ===================================  ======================================
+
+Each clock port drives one BUFx16f beside its pin, and an H-tree below it
+reaches the registers and macros. The Liberty models carry each clock's
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, and every clock-to-output and setup or hold arc already includes the
+tree, so a top that balances its own registers on the block's port paths
+should aim at the mean arrival below.
+
+The figures below were measured on an earlier routed base of the block
+(``build/exp_repair/route.odb``) and stand until the final run of each
+revision replaces them. Register arrivals are taken midway between early and
+late, with the 5% derates, and the model's arcs are those of a rising edge.
+
+=====================================  ===============  ===============  ===============
+Insertion delay (ps)                   SS               TT               FF
+=====================================  ===============  ===============  ===============
+core, register arrival mean            253.2            200.8            171.0
+core, register arrival min - max       224.1 - 325.8    177.6 - 267.2    150.7 - 236.9
+core, model clock tree path min / max  218.7 / 352.8    173.7 / 281.0    147.7 / 249.1
+hclk, register arrival mean            78.5             59.7             49.2
+hclk, register arrival min - max       71.6 - 90.5      54.5 - 67.7      44.8 - 55.0
+hclk, model clock tree path min / max  68.7 / 94.6      52.5 / 70.4      43.2 / 57.2
+=====================================  ===============  ===============  ===============
+
+The clock pins are heavier than a data pin because of the root buffers:
+``core_clk`` loads its driver with 22.3 to 22.7 fF and ``hclk`` with 4.2 to
+4.7 fF across the corners, on the same earlier base.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers. An
+input's maximum is the share of the period that the top may use from its
+launching clock edge to the block's pin, and its minimum of 0 means that the
+top must not change an input before that edge reaches the block's registers.
+Outputs are the same seen from the other side. Sign-off assumed a
+BUFx2_ASAP7_75t_R driving every input and the loads below on the outputs.
+
+==================================================  =====  ==================  ==========  ==============
+Ports                                               Clock  Outside (max)       Load (fF)   Reason
+==================================================  =====  ==================  ==========  ==============
+``prev_fill_*``, ``next_fill_*``, ``vec_valid``,    core   40% (336.7 ps;      4           hub abuts the
+``vec_data``, ``vec_ready``, ``credit_*``                  323.8 ps ECO)                   south edge
+``pix_valid``, ``pix_data``, ``pix_ready``          core   50% (420.9 ps;      10          frame writer
+                                                           404.7 ps ECO)                   across a channel
+``scan_in[7:0]``, ``scan_out[7:0]``                 core   50% (420.9 ps;      4
+                                                           404.7 ps ECO)
+``ahb_*``, ``hresetn``                              hclk   55% (1375 ps)       10
+``scan_in[8]``, ``scan_out[8]``                     hclk   50% (1250 ps)       4
+``core_rst_n``                                      core   one core period,    --
+                                                           no hold check
+==================================================  =====  ==================  ==========  ==============
+
+In scan shift both clocks run at 100 MHz with ``scan_en`` high, and every
+port has 50% of the 10 ns period on its own clock.
+
+Resets
+------
+
+Both resets are active low, and every flop behind them has a synchronous
+reset or none. The clocks must therefore run while a reset is held. The
+lengths and sequences below are those of the specification, section
+"Resets".
+
+==============  =====================  =================  =====================================================
+Reset           Minimum length         Release            Block leaves reset
+==============  =====================  =================  =====================================================
+``core_rst_n``  16 core cycles         asynchronous       4 core cycles after the pin rises (two-flop
+                                                          synchronizer and two distribution stages)
+``hresetn``     2 hclk cycles          synchronous to     at once: the transfer in the first cycle after
+                                       hclk               reset is taken
+==============  =====================  =================  =====================================================
+
+``core_rst_n`` may assert at any time. While the core is in reset and in the
+four cycles after it, ``vec_ready``, ``pix_valid`` and both credits are low
+and fill beats are ignored. The block sends its two initial credits on each
+credit port 20 to 24 core cycles after the pin rises, so the hub's credit
+counters, which ``core_rst_n`` also resets, must be out of reset within 16
+core cycles. The hub's vector and fill sequences and the frame writer
+restart at the first quad of a frame.
+
+The two resets can be released in either order, and each domain can be
+reset alone while the other runs. A commit that is open when the core leaves
+reset is discarded, so at power-up software should write its first commit
+only after ``core_rst_n`` has been released. The cases where the two resets
+meet traffic are listed in the interface document, section "Where requests
+meet".
+
+SRAM views
+----------
+
+The window and vector memories (16 fakeregfile_128x64 and 2
+fakeram7_256x34) have only a typical Liberty view. The block is timed with
+that view at every corner under a 10% cell-delay derate (0.90 early, 1.10
+late), so its SS and FF models rest on typical memory timing, and every
+figure that depends on the memories is an estimate. No port path passes
+through a memory, because the fill, vector, credit and pixel ports are
+registered next to their pins and the AHB slave has no memory. The caveat
+therefore concerns the block's internal paths, not the model's arcs. The
+memories need 50 ps of hold on their inputs at every corner, and their
+clocks are moved ahead of the registers inside the block to give it.
+
+Timing model limits
+-------------------
+
+The models are written without input drivers, because write_timing_model
+counts an input's driving cell into every arc of that input (about 38 ps on
+the clock-to-output at TT on the earlier base), and the top adds its own
+driver. The arcs include the block's 5% early and late derates.
+
+The models are functional only. ``scan_en`` is held low in them and has no
+arc, so scan shift at the top is timed flat with the netlist, the SPEF and
+the shift SDC. ``ahb_hrdata[25]``, ``[28]``, ``[29]`` and ``[31]`` are tied
+low inside the block and have no arc. The unread inputs (``ahb_haddr[1:0]``,
+``ahb_hsize``, ``ahb_htrans[0]`` and ``ahb_hwdata[31:25]``) have no arc
+either. ``core_rst_n`` has a setup arc to ``core_clk`` and no hold arc.
+
+Hold across the boundary is best confirmed by flat timing, which the models
+cannot replace. For a flat run, read the block's netlist with the top's, and
+the block's SPEF with ``read_spef -path`` and the block's instance name.
