@@ -439,6 +439,16 @@ proc reorder_scan_chain {scan_in scan_out clock arrivals bin band async_ports} {
     set units [lsort -integer -index 2 $units]
     set units [lsort -integer -index 1 $units]
     set units [lsort -integer -index 0 $units]
+
+    # The chain starts at the register mean, runs down to the earliest bin,
+    # and then takes the bins above the mean from the latest down. Started
+    # at the latest bin, the scan input's hold path met a register 52 ps
+    # after the mean that its port budget counts from, and missed at sign-off.
+    set times [lmap inst $members {dict get $arrivals [$inst getName]}]
+    set mean [expr {-int(floor([tcl::mathop::+ {*}$times] / [llength $times] / $bin))}]
+    set first [lsearch -integer -sorted -bisect -index 0 $units [expr {$mean - 1}]]
+    incr first
+    set units [concat [lrange $units $first end] [lrange $units 0 $first-1]]
     set sequence [concat {*}[lmap unit $units {lindex $unit 5}]]
     for {set index [expr {[llength $sequence] - 1}]} {$index > 0} {incr index -1} {
         set last [lindex $sequence $index]
