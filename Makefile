@@ -242,8 +242,25 @@ eco-checks: $(ECO_DIR)/final.odb
 	echo "ECO checks failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-eco-views:
-	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD)
+# The ECO revision's views come from its own final database, with the same
+# sessions as the base's
+ECO_VIEWS_ENV := BUILD_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD) VIEWS_ODB=$(ECO_DIR)/final.odb \
+	VIEWS_SPEF=$(ECO_DIR)/final.spef VIEWS_DIR=$(ECO_DIR)/views
+
+eco-views: $(ECO_FINAL) $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_DIR)/views
+	for corner in SS TT FF; do \
+		env $(ECO_VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS=liberty timeout 900 $(OPENROAD) flow/views.tcl > $(ECO_DIR)/views_$$corner.log 2>&1 \
+			|| { tail -5 $(ECO_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		env $(ECO_VIEWS_ENV) VIEWS_CORNER=SS VIEWS=$$mode timeout 900 $(OPENROAD) flow/views.tcl > $(ECO_DIR)/views_$$mode.log 2>&1 \
+			|| { tail -5 $(ECO_DIR)/views_$$mode.log; exit 1; }; \
+	done
+	env $(ECO_VIEWS_ENV) VIEWS_CORNER=TT VIEWS='lef verilog' timeout 600 $(OPENROAD) flow/views.tcl > $(ECO_DIR)/views_abstract.log 2>&1 \
+		|| { tail -5 $(ECO_DIR)/views_abstract.log; exit 1; }
+	cp $(ECO_DIR)/final.spef $(ECO_DIR)/views/$(DESIGN).spef
+	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN).gds
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log

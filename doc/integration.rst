@@ -36,9 +36,7 @@ an OpenROAD session that has only its own corner's libraries loaded, because
 with several corners loaded the fast model gets the slow clock-to-output and
 hides hold misses at the top. A quick way to check that the right file is
 loaded is the clock-to-output of ``pix_valid`` into the smallest load of its
-table (1.44 fF). On an earlier routed base of the block
-(``build/exp_repair/route.odb``) it was 472.3 ps at SS, 349.7 ps at TT and
-279.5 ps at FF.
+table (1.44 fF), which falls by about a third from SS to FF.
 
 The SDC files are written by ``write_sdc`` from the block's own constraints,
 so they name the block's ports and leaf pins, with numbers in ps and fF. The
@@ -172,25 +170,22 @@ arcs, and every clock-to-output and setup or hold arc already includes the
 tree, so a top that balances its own registers on the block's port paths
 should aim at the mean arrival below.
 
-The figures below were measured on an earlier routed base of the block
-(``build/exp_repair/route.odb``) and stand until the final run of each
-revision replaces them. Register arrivals are taken midway between early and
-late, with the 5% derates, and the model's arcs are those of a rising edge.
+The figures below are those of the signed-off base (run S13). The means are
+signoff's, with the 5% derates. The ranges come from the views sessions of
+the same database, which read each corner alone and leave the derates out.
+The ECO revision keeps the tree, and its means at SS differ by under 1 ps.
 
 =====================================  ===============  ===============  ===============
 Insertion delay (ps)                   SS               TT               FF
 =====================================  ===============  ===============  ===============
-core, register arrival mean            253.2            200.8            171.0
-core, register arrival min - max       224.1 - 325.8    177.6 - 267.2    150.7 - 236.9
-core, model clock tree path min / max  218.7 / 352.8    173.7 / 281.0    147.7 / 249.1
-hclk, register arrival mean            78.5             59.7             49.2
-hclk, register arrival min - max       71.6 - 90.5      54.5 - 67.7      44.8 - 55.0
-hclk, model clock tree path min / max  68.7 / 94.6      52.5 / 70.4      43.2 / 57.2
+core, register arrival mean            281.4            218.4            183.5
+core, register arrival min - max       241.4 - 298.2    185.7 - 236.5    154.8 - 204.1
+hclk, register arrival mean            107.2            80.2             65.3
+hclk, register arrival min - max       91.0 - 97.8      69.1 - 74.0      56.5 - 60.9
 =====================================  ===============  ===============  ===============
 
-The clock pins are heavier than a data pin because of the root buffers:
-``core_clk`` loads its driver with 22.3 to 22.7 fF and ``hclk`` with 4.2 to
-4.7 fF across the corners, on the same earlier base.
+Each clock port drives one BUFx16f placed beside its pin, so the top sees a
+short net and that buffer's input pin.
 
 Port budgets
 ------------
@@ -271,7 +266,7 @@ Timing model limits
 
 The models are written without input drivers, because write_timing_model
 counts an input's driving cell into every arc of that input (about 38 ps on
-the clock-to-output at TT on the earlier base), and the top adds its own
+a clock-to-output at TT), and the top adds its own
 driver. The arcs include the block's 5% early and late derates.
 
 The models are functional only. ``scan_en`` is held low in them and has no

@@ -539,6 +539,13 @@ it. The tree and global route repair hold with 10 ps of margin. What the
 routed clock then moves is repaired after detailed routing, on extracted
 parasitics at both corners, by the post-route stage.
 
+The tree structure is frozen for the ECO revision, which may only resize
+leaf clock buffers. As signed off in run S13, core registers arrive at 281 ps
+at SS, 218 ps at TT and 183 ps at FF on average, hclk registers at 107, 80
+and 65 ps, the port registers of core lie within 27.4 ps of the mean and the
+clock-pin slew is at most 52.6 ps at TT. The routed block carries 1,521 hold
+buffers, 214 of them on shift paths.
+
 Timing budget
 -------------
 
@@ -593,6 +600,9 @@ The supplies are VDD and VSS. M1 and M2 rails follow the rows, M5 and M6
 straps cross the core and the macros' M4 supply pins, and M8 and M9 straps
 carry the block's supply pins. M6 and M8 both run east to west, so narrow M7
 straps (0.544 um every 10.8 um) join them. At 21.6 um the M6 run to the next
-M7 strap gave 3.2% of drop at the window macros. Signals use M1 to M7. Sign-off adds 3 mW to
+M7 strap gave 3.2% of drop at the window macros. The grid is frozen for the
+ECO revision. As signed off in run S13 it drops 2.00% on VDD and 2.09% on
+VSS for 143.3 mW, and 2.05% and 2.13% for 147.0 mW in the ECO revision at
+1.2355 GHz (round E1). Signals use M1 to M7. Sign-off adds 3 mW to
 each window macro and 0.5 mW to each vector macro on top of their Liberty
 power. The static drop limit is 3% per rail, 21 mV at 0.7 V.

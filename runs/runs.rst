@@ -9,6 +9,9 @@ R6's detailed route was stopped in its fourth pass, so its DRC figure is the
 router's count at that point, not a result. Sign-off rows give signoff's own
 slack on extracted parasitics (setup at SS, hold at FF) and its DRC count.
 S10's DRC figure is the router's count in its 53rd pass, still running.
+S11 was stopped by the kernel for memory in detailed routing. S12's hold
+figure at sign-off is at SS (its only miss); E1 is the ECO revision at
+809.39 ps, timed by signoff on its own routed database.
 
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 Run  Commit   Stage         Cells  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area um2  Record
@@ -27,6 +30,17 @@ S8   5849966  sign-off      51755  +30.4     0         -9.1       0         0   
 S10  31d14ba  clock tree    51755  +27.0     0         +4.4       --        --    13639     c7-s10
 S10  31d14ba  global route  51755  +11.9     0         +16.9      0         --    --        c7-s10
 S10  31d14ba  detail route  51755  --        --        --         0         1     --        c7-s10
+S11  1cb828c  clock tree    51755  +25.9     0         +3.0       --        --    --        s11-s13
+S11  1cb828c  global route  51755  +21.5     0         +19.0      0         --    --        s11-s13
+S12  08b408e  clock tree    51755  +22.6     0         +6.8       --        --    --        s11-s13
+S12  08b408e  global route  51755  +18.8     0         +10.1      0         --    --        s11-s13
+S12  08b408e  post-route    51755  +33.4     0         +1.0       --        0     --        s11-s13
+S12  08b408e  sign-off      51755  +33.4     0         -0.05      0         0     --        s11-s13
+S13  20cae54  clock tree    51755  +23.3     0         +6.8       --        --    --        s11-s13
+S13  20cae54  global route  51755  +18.7     0         +10.1      0         --    --        s11-s13
+S13  20cae54  post-route    51755  +35.6     0         +8.8       --        0     --        s11-s13
+S13  20cae54  sign-off      51755  +35.6     0         +8.6       0         0     --        s11-s13
+E1   20cae54  ECO sign-off  51755  +7.6      0         +8.6       0         0     --        s11-s13
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 Area counts cells and macros after synthesis (P4: 7,502 um2 of cells and

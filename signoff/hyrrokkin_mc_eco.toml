@@ -135,7 +135,8 @@ to = ["u_config.status_late", "u_config.status_discarded"]
 reason = "the result is held while the acknowledge is high and captured when the synchronized acknowledge is seen"
 
 [power]
-workload = "test=workload,seed=1"
+# The bench's workload run at the ECO period
+workload = "test=workload,seed=1 +period_ns=0.80939"
 
 # Frozen against the routed base
 # Round 1 holds the whole clock tree, leaf buffers included, so nothing is
