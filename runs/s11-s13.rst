@@ -292,3 +292,17 @@ views from its own final database in the same sessions as the base's.
 The ECO's final stage also reran once on an unchanged database because its
 key named a different round key than the one recorded; the cause was not
 found.
+
+Release runs
+------------
+
+``signoff run --release`` on both configurations, on S13's and E1's
+databases, with the configurations of 434e040:
+
+.. code-block:: text
+
+   SIGNOFF PASS hyrrokkin_mc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hyrrokkin_mc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A clean ``make signoff`` that builds both revisions with that ECO
+configuration has not run yet.

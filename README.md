@@ -28,9 +28,10 @@ Its `signoff run` there failed only power and ir, because the configuration
 ran the power workload at the base period. With the period passed to the
 bench (commit after 20cae54, configuration only), `signoff run
 signoff/hyrrokkin_mc_eco.toml` on E1's database gave SIGNOFF PASS with 29
-checks passing, the frozen table included. Release 1.0 is not declared yet:
-the hand-off views of both revisions build, but `signoff run --release` has
-not been run.
+checks passing, the frozen table included. `signoff run --release` then gave SIGNOFF PASS on both configurations
+(base: 29 checks on S13's database; ECO: 30 checks on E1's). Release 1.0 is
+not declared yet, because one clean `make signoff` that builds both
+revisions with the ECO configuration of 434e040 has not run.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
