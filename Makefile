@@ -165,8 +165,9 @@ $(BUILD_DIR)/final.png: $(KEYS)/final_image.key | $(BUILD_DIR)/final.def
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_ENV = VIEWS_ODB=$(BUILD_DIR)/final.odb VIEWS_SPEF=$(BUILD_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR)
 VIEW_FILES = $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	$(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
 	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-	$(foreach view,lef v spef gds,$(VIEWS_DIR)/$(DESIGN).$(view))
+	$(foreach view,lef v gds,$(VIEWS_DIR)/$(DESIGN).$(view))
 
 .PHONY: views eco eco-checks eco-signoff eco-views
 views: $(VIEW_FILES)
@@ -174,18 +175,19 @@ views: $(VIEW_FILES)
 $(KEYS)/views.key: $(KEYS)/final.key FORCE
 	+@$(call stage_key,final,flow/views.tcl $(BLOCK_CONFIG) $(SDC_FILES),CORE_PERIOD OPENROAD OPENROAD_VERSION)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(KEYS)/views.key | $(FINAL_VIEWS)
-	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=$* VIEWS=liberty $(OPENROAD) flow/views.tcl,views_$*)
-
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(KEYS)/views.key | $(FINAL_VIEWS)
-	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=$* $(OPENROAD) flow/views.tcl,views_$*)
-
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(KEYS)/views.key | $(FINAL_VIEWS)
+# One grouped target, so that the stage leaves a done record and reruns only
+# when its key changes
+$(VIEW_FILES) &: $(KEYS)/views.key | $(FINAL_VIEWS) $(BUILD_DIR)/final.gds
+	$(call begin_stage,views)
+	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=liberty $(OPENROAD) flow/views.tcl,views_SS)
+	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=TT VIEWS=liberty $(OPENROAD) flow/views.tcl,views_TT)
+	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=FF VIEWS=liberty $(OPENROAD) flow/views.tcl,views_FF)
+	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=func $(OPENROAD) flow/views.tcl,views_func)
+	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=shift $(OPENROAD) flow/views.tcl,views_shift)
 	$(call stage,600,env $(VIEWS_ENV) VIEWS_CORNER=TT VIEWS='lef verilog' $(OPENROAD) flow/views.tcl,views_abstract)
-
-$(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/final.%
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	for corner in SS TT FF; do cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
+	$(call end_stage,views)
 
 # ECO revision at 1.2355 GHz
 # Its rounds run on the base's final database through the post-route stage,
@@ -259,7 +261,7 @@ eco-views: $(ECO_FINAL) $(ECO_DIR)/final.gds
 	done
 	env $(ECO_VIEWS_ENV) VIEWS_CORNER=TT VIEWS='lef verilog' timeout 600 $(OPENROAD) flow/views.tcl > $(ECO_DIR)/views_abstract.log 2>&1 \
 		|| { tail -5 $(ECO_DIR)/views_abstract.log; exit 1; }
-	cp $(ECO_DIR)/final.spef $(ECO_DIR)/views/$(DESIGN).spef
+	for corner in SS TT FF; do cp $(ECO_DIR)/final.spef $(ECO_DIR)/views/$(DESIGN)_$$corner.spef; done
 	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN).gds
 
 check-floorplan: $(BUILD_DIR)/place.odb

@@ -25,7 +25,9 @@ File                        Contents
 ``hyrrokkin_mc_TT.lib``     timing model at TT (0.70 V, 25 C), library ``hyrrokkin_mc_TT``
 ``hyrrokkin_mc_FF.lib``     timing model at FF (0.77 V, 0 C), library ``hyrrokkin_mc_FF``
 ``hyrrokkin_mc.v``          routed netlist without fillers and taps
-``hyrrokkin_mc.spef``       extracted parasitics of the routed block (one set serves every corner)
+``hyrrokkin_mc_SS.spef``    extracted parasitics to use with the SS model
+``hyrrokkin_mc_TT.spef``    extracted parasitics to use with the TT model
+``hyrrokkin_mc_FF.spef``    extracted parasitics to use with the FF model
 ``hyrrokkin_mc_func.sdc``   functional constraints as signed off
 ``hyrrokkin_mc_shift.sdc``  scan shift constraints as signed off
 ``hyrrokkin_mc.gds``        layout
@@ -37,6 +39,10 @@ with several corners loaded the fast model gets the slow clock-to-output and
 hides hold misses at the top. A quick way to check that the right file is
 loaded is the clock-to-output of ``pix_valid`` into the smallest load of its
 table (1.44 fF), which falls by about a third from SS to FF.
+
+The kit's extraction rules hold a single interconnect model, so the three
+SPEF files are one extraction of the routed block, copied under each
+corner's name; interconnect corners beyond that model are not available.
 
 The SDC files are written by ``write_sdc`` from the block's own constraints,
 so they name the block's ports and leaf pins, with numbers in ps and fF. The
