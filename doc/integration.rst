@@ -148,16 +148,25 @@ block's pins at both ends, so the top's own script has to draw the last
 pieces of each strap onto the pins.
 
 Static IR drop inside the block is limited to 3% of the supply on each rail
-(21 mV at 0.7 V), measured from the M9 pins to the cells at the power of
-the block's workload run, with 3 mW added for each window memory and 0.5 mW
-for each vector memory. The chip's drop from its bumps to these pins adds
-to it, so the chip's own budget for the grid down to the block must leave
-room for the block's 3%. The workload run of the base revision (run S8)
-gave 144.0 mW, of which the macros took 114.2 mW. That figure is an estimate,
-because the macros' power comes from typical-only models and a fixed
-allowance per macro. On that run the drop was 3.20% on VDD and 3.15% on VSS,
-at the window macros, which is over the limit and stands as an open
-sign-off item.
+(21 mV at 0.7 V), measured by signoff from the M9 pins to the cells at the
+power of the block's workload run, with 3 mW added for each window memory
+and 0.5 mW for each vector memory. The chip's drop from its bumps to these
+pins adds to it, so the chip's own budget for the grid down to the block
+must leave room for the block's 3%.
+
+==========  ============  ======================  ==========  ==========  =====
+Revision    Core period   Power (macros)          VDD drop    VSS drop    Run
+==========  ============  ======================  ==========  ==========  =====
+base        841.75 ps     143.3 mW (114.2 mW)     2.00%       2.09%       S13
+ECO         809.39 ps     147.0 mW (116.8 mW)     2.05%       2.13%       E1
+==========  ============  ======================  ==========  ==========  =====
+
+Both figures are estimates, because the macros' power comes from
+typical-only models and a fixed allowance per macro. The worst drop is at
+the window memories. The grid is the same in both revisions: M1 and M2
+rails on the rows, M5 and M6 straps across the core and the memories' M4
+supply pins, M7 straps of 0.544 um every 10.8 um, and the M8 and M9 straps
+that carry the pins (the specification, section "Power").
 
 Clocks
 ------
@@ -189,9 +198,6 @@ core, register arrival min - max       241.4 - 298.2    185.7 - 236.5    154.8 -
 hclk, register arrival mean            107.2            80.2             65.3
 hclk, register arrival min - max       91.0 - 97.8      69.1 - 74.0      56.5 - 60.9
 =====================================  ===============  ===============  ===============
-
-Each clock port drives one BUFx16f placed beside its pin, so the top sees a
-short net and that buffer's input pin.
 
 Port budgets
 ------------
