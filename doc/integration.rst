@@ -157,8 +157,8 @@ must leave room for the block's 3%.
 ==========  ============  ======================  ==========  ==========  =====
 Revision    Core period   Power (macros)          VDD drop    VSS drop    Run
 ==========  ============  ======================  ==========  ==========  =====
-base        841.75 ps     143.3 mW (114.2 mW)     2.00%       2.09%       S13
-ECO         809.39 ps     147.0 mW (116.8 mW)     2.05%       2.13%       E1
+base        841.75 ps     143.3 mW (114.2 mW)     2.00%       2.09%       S14
+ECO         809.39 ps     147.0 mW (116.8 mW)     2.05%       2.13%       E2
 ==========  ============  ======================  ==========  ==========  =====
 
 Both figures are estimates, because the macros' power comes from
@@ -185,7 +185,8 @@ arcs, and every clock-to-output and setup or hold arc already includes the
 tree, so a top that balances its own registers on the block's port paths
 should aim at the mean arrival below.
 
-The figures below are those of the signed-off base (run S13). The means are
+The figures below are those of the signed-off base (run S14, which
+rebuilt S13's database byte for byte). The means are
 signoff's, with the 5% derates. The ranges come from the views sessions of
 the same database, which read each corner alone and leave the derates out.
 The ECO revision keeps the tree, and its means at SS differ by under 1 ps.

@@ -11,7 +11,8 @@ slack on extracted parasitics (setup at SS, hold at FF) and its DRC count.
 S10's DRC figure is the router's count in its 53rd pass, still running.
 S11 was stopped by the kernel for memory in detailed routing. S12's hold
 figure at sign-off is at SS (its only miss); E1 is the ECO revision at
-809.39 ps, timed by signoff on its own routed database.
+809.39 ps, timed by signoff on its own routed database, and E2 the same
+round in S14. S14 rebuilt S13's base byte for byte, and E2 E1's ECO.
 
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 Run  Commit   Stage         Cells  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area um2  Record
@@ -41,6 +42,13 @@ S13  20cae54  global route  51755  +18.7     0         +10.1      0         --  
 S13  20cae54  post-route    51755  +35.6     0         +8.8       --        0     --        s11-s13
 S13  20cae54  sign-off      51755  +35.6     0         +8.6       0         0     --        s11-s13
 E1   20cae54  ECO sign-off  51755  +7.6      0         +8.6       0         0     --        s11-s13
+S14  5c60274  clock tree    51755  +23.3     0         +6.8       --        --    --        s14
+S14  5c60274  global route  51755  +18.7     0         +10.1      0         --    --        s14
+S14  5c60274  post-route    51755  +35.6     0         +8.8       --        0     --        s14
+S14  5c60274  sign-off      51755  +35.6     0         +8.6       0         0     --        s14
+E2   5c60274  ECO sign-off  51755  +7.6      0         +8.6       0         0     --        s14
+S14  5c60274  release       51755  +35.6     0         +8.6       0         0     --        s14
+E2   5c60274  ECO release   51755  +7.6      0         +8.6       0         0     --        s14
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 Area counts cells and macros after synthesis (P4: 7,502 um2 of cells and

@@ -8,50 +8,91 @@ into the interpolated frame at two pixels per clock. It is implemented flat in
 ASAP7 with 18 SRAM macros, for 1.188 GHz on the base revision and 1.2355 GHz
 after a timing ECO.
 
-![Routed layout of run S13](doc/images/layout.png)
+![Routed layout of run S14](doc/images/layout.png)
 
-Routed layout of run S13, drawn by `flow/image.py` from its DEF (wires on M3
-to M7, cell outlines behind them): the two reference windows (eight
-128 x 64 register files each, mirrored in pairs) sit above their fill pins on
-the south edge, the vector buffer centre-east, and the logic above.
+Routed layout of the base revision, drawn by `flow/image.py` from its DEF
+(run S13; S14 rebuilt it byte for byte): wires on M3 to M7, cell outlines
+behind them. The two reference windows (eight 128 x 64 register files each,
+mirrored in pairs) sit above their fill pins on the south edge, the vector
+buffer centre-east, and the logic above.
 
-## Status
+## Release 1.0
 
-The base revision is **signed off** at 1.188 GHz. `make signoff` from a
-clean checkout of commit 20cae54 (run S13) gave SIGNOFF PASS for
-`hyrrokkin_mc`, with 28 checks passing and nothing open, and every own check
-passed on the routed design. The RTL is frozen (see below).
+**Release 1.0 is commit 5c60274.** One `make signoff` from a clean checkout
+of that commit (run S14, 125 minutes, exit status 0) built both revisions,
+ran the project's own checks on each, signed both off, and wrote the
+hand-off views of both. The commits after it add records and documents only;
+no input of the build changed.
 
-The ECO revision is **signed off** at 1.2355 GHz. The same `make signoff`
-built it from S13's final database (round E1), and its own checks passed.
-Its `signoff run` there failed only power and ir, because the configuration
-ran the power workload at the base period. With the period passed to the
-bench (commit after 20cae54, configuration only), `signoff run
-signoff/hyrrokkin_mc_eco.toml` on E1's database gave SIGNOFF PASS with 29
-checks passing, the frozen table included. `signoff run --release` then gave SIGNOFF PASS on both configurations
-(base: 29 checks on S13's database; ECO: 30 checks on E1's). Release 1.0 is
-not declared yet, because one clean `make signoff` that builds both
-revisions with the ECO configuration of 434e040 has not run.
-
-| Target | Specified | Measured | Run |
+| Revision | Core clock | `make signoff` (S14) | `signoff run --release` |
 |---|---|---|---|
-| Core clock, base | 1.188 GHz, setup at SS with 5% OCV, hold also at FF | setup +35.6 ps at SS, hold +8.6 ps at FF and +14.7 ps at SS, by signoff | S13 |
-| Core clock, ECO | 1.2355 GHz | setup +7.6 ps at SS, hold +8.6 ps at FF, by signoff on the ECO revision | S13, round E1 |
-| ECO touch | at most 4% of instances | 7 cells resized of 55,475 (0.01%) by `scripts/eco_touch.tcl`, grid unchanged by `scripts/grid_unchanged.tcl` | S13, round E1 |
-| Full-rate share | at least 0.99 | 1.00 (2.0 pixels per clock, 2 lanes) | signoff bench, workload |
-| Size | about 50,000 cells | 48,581 logic cells by signoff's size check (51,737 with buffers and ties), 7,978 flops | S13 synthesis |
-| Macros | 16 + 2 | 16 fakeregfile_128x64, 2 fakeram7_256x34 | S13 |
-| Outline | die at most 28,050 um2, about 1.6:1, long edge south | core 205.74 x 129.06 um (1.59:1), die 210.06 x 133.38 um (28,018 um2) | S13 |
-| Utilization | 48% at the start | 50.3% routed, by signoff | S13 |
-| SLVT share | at most 25% | 13.3% of routed logic cells (base and ECO) | S13, `scripts/check_floorplan.tcl` |
-| Signal layers | M1 to M7 | M2 to M7 signals, M4 to M7 clocks | S13 |
-| Clocks | port skew at most 5% of the period, clock-pin slew at most 60 ps at TT | port skew 27.4 ps (ECO 27.2 ps), slew 52.6 ps | S13 |
-| Power | measured for the grid | base 143.3 mW (macros 114.2 mW), ECO 147.0 mW (macros 116.8 mW), on the workload run | S13 and E1, signoff power |
-| Static IR drop | at most 3% per rail | base 2.00% on VDD, 2.09% on VSS; ECO 2.05% and 2.13% | S13 and E1, signoff ir |
-| DRC, LVS | clean | drc (62 of 308 windows drawn by signoff), lvs and routing pass, 0 router violations | S13 |
-| Hold buffers | well under 3,900 (S8) | 1,521 (214 on shift paths) | S13, `scripts/hold_buffers.tcl` |
-| Coverage | 90% lines and branches | 100% of lines and branches, one exclusion with its reason | signoff coverage, S13 |
-| Mutants | 85% and 70% | 30 of 30, 20 of 20 | signoff mutants, S13 |
+| base | 1.188 GHz (841.75 ps) | SIGNOFF PASS, 28 checks, nothing open | SIGNOFF PASS, 29 checks |
+| ECO (round E2) | 1.2355 GHz (809.39 ps) | SIGNOFF PASS, 29 checks, frozen table included | SIGNOFF PASS, 30 checks |
+
+**Signed off:** both revisions, by the machine's `signoff` command, with an
+empty pending list. **Open:** nothing in the sign-off. The items noticed and
+left as they are (none of them fails a check) are listed under Known
+limitations below.
+
+## Targets
+
+Figures are from run S14 on commit 5c60274 (base) and its ECO round E2;
+S13 (20cae54) and E1 gave the same figures from byte-identical databases.
+
+| Target | Specified | Base, 1.188 GHz | ECO, 1.2355 GHz | Measured by |
+|---|---|---|---|---|
+| Setup | met at SS with 5% OCV and 3% uncertainty | +35.6 ps | +7.6 ps | signoff slack |
+| Hold | met at every corner | +8.6 ps at FF, +14.7 ps at SS | +8.6 ps at FF, +14.7 ps at SS | signoff slack |
+| Port skew | at most 5% of the period | 27.4 ps (limit 42.1) | 27.2 ps (limit 40.5) | signoff clocks |
+| Clock-pin slew | at most 60 ps at TT | 52.6 ps | 52.6 ps | signoff clocks |
+| Static IR drop | at most 3% per rail | 2.00% VDD, 2.09% VSS | 2.05% VDD, 2.13% VSS | signoff ir |
+| Power | measured for the grid | 143.3 mW (macros 114.2) | 147.0 mW (macros 116.8) | signoff power, workload at the period |
+| ECO touch | at most 4% of instances | -- | 7 of 55,475 (0.01%): 3 Vt swaps, 3 size-ups, 1 both | `scripts/eco_touch.tcl` |
+| Frozen | pins, order, outline, logic, clock tree, grid | -- | 0 changes; 66,633 supply shapes equal | signoff frozen, `scripts/grid_unchanged.tcl` |
+| SLVT share | at most 25% | 13.3% (7,207 of 54,365) | 13.3% (7,209 of 54,365) | `scripts/check_floorplan.tcl` |
+| Full-rate share | at least 0.99 | 1.00 (2.0 pixels per clock, 2 lanes) | same RTL | signoff bench |
+| Size | about 50,000 cells | 48,581 logic cells (51,737 with buffers and ties), 7,978 flops | same netlist logic | signoff size |
+| Macros | 16 + 2 | 16 fakeregfile_128x64, 2 fakeram7_256x34 | same | signoff macros |
+| Outline | die at most 28,050 um2, about 1.6:1, long edge south | die 210.06 x 133.38 um (28,018 um2), core 1.59:1 | same | signoff placement |
+| Utilization | 48% at the start | 50.3% routed | 50.3% | signoff |
+| Signal layers | M1 to M7 | M2 to M7 signals, M4 to M7 clocks | same | signoff routing |
+| DRC, LVS | clean | 0 router violations, drc and lvs pass | same | signoff drc, lvs, routing |
+| Scan | every chain shifts | 9 chains, 1,809 bits | 9 chains, 1,809 bits | `scripts/scan_shift.sh` |
+| Hold buffers | well under 3,900 (S8) | 1,521 (214 on shift paths) | same | `scripts/hold_buffers.tcl` |
+| Coverage | 90% lines and branches | 100% and 100%, one exclusion with its reason | same RTL | signoff coverage |
+| Mutants | 85% and 70% | 30 of 30, 20 of 20 | same RTL | signoff mutants |
+
+signoff's drc draws its own sample of windows (62 of the die's 308). The
+memories have typical-only Liberty views, so every figure that depends on
+them is an estimate (see the integration notes, section "SRAM views").
+
+## Hand-off views
+
+`make views` and `make eco-views` write each revision's views from its own
+final database: LEF abstract (signal pins on M4 and M5, supply pins on M9,
+obstructions), Liberty at SS, TT and FF (one OpenROAD session a corner, from
+the functional SDC without input drivers), the routed netlist, SPEF under
+each corner's name (the kit has one extraction model), the SDC of both modes
+and the GDS, in `build/hyrrokkin_mc/views/` and
+`build/hyrrokkin_mc_eco/views/`. The LEF is the same for both revisions; a
+chip timed at 1.2355 GHz uses the ECO revision's other views.
+`doc/integration.rst` gives pins, clocks, resets, port budgets, supplies
+and rebuilding.
+
+## Known limitations
+
+- `pix_ready` paths into the output FIFO bind both setup and hold; at a
+  30 ps setup margin their hold could not be met in run S8. Both pass with
+  margin in S14.
+- A full-chip `drt::check_drc` on S8's routed base reported 596 items where
+  the router reported 0; signoff's routing and drc checks pass on S14. It
+  was not run on S14.
+- `write_timing_model` writes the Liberty `area` attribute without its
+  semicolon, and the tied-low `ahb_hrdata` bits have no arc in the models.
+- The shift SDC's reference registers are chosen at SS.
+- The ECO round's setup margin (10 ps) is not reached on the flow's own
+  extraction (+7.6 ps), so repair_timing warns (RSZ-0062); signoff's slack
+  equals that figure.
 
 ## RTL freeze
 
@@ -63,20 +104,23 @@ reason from a report, a review or a failing test.
 
 ## Sign-off
 
-S13's `signoff run` on the base ended in SIGNOFF PASS: lock, design, bench,
+S14's `signoff run` on the base ended in SIGNOFF PASS: lock, design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions and goals. The
-project's own checks passed on the routed design: the floorplan check
-(utilization, SLVT share, pins, keep-outs, chains and layers), the shift
-through all nine chains of the routed netlist (1,809 bits) and the four-state
-reset simulation. On the ECO revision the floorplan check, the scan shift,
-`eco_touch` and `grid_unchanged` passed.
+slack, clocks, electrical, sdc, constrained, exceptions and goals. On the
+ECO revision the same checks and frozen passed. The `--release` runs add
+the record check against `runs/signoff.csv` and passed on both. The
+project's own checks passed on both routed revisions: the floorplan check
+(utilization, SLVT share, pins, keep-outs, chains and layers) and the shift
+through all nine chains of the routed netlist (1,809 bits); on the base the
+four-state reset simulation, and on the ECO revision `eco_touch` and
+`grid_unchanged`. Each of the project's own checks has been seen failing on
+a bad input (records in `runs/`).
 
 The grid and the clock-tree structure are frozen for the ECO revision (see
 the specification's Clock trees and Power sections). `signoff/pending` is
-empty. The records of the closure are in `runs/s11-s13.rst` and the runs
-table in `runs/runs.rst`.
+empty. The release run is recorded in `runs/s14.rst`, the closure in
+`runs/s11-s13.rst`, and the runs table is `runs/runs.rst`.
 
 ## Tools
 
@@ -107,8 +151,9 @@ from the base's final database (`eco/round1.tcl` through the post-route
 stage), runs its own checks and its `signoff run`, and writes the hand-off
 views of both revisions (`make views`, `make eco-views`). Every stage is
 keyed on the content of its inputs, so a kept build folder reuses what has
-not changed. From a clean checkout S13 took 75 minutes of base flow, 10
-minutes of base sign-off and about 45 minutes for the ECO revision.
+not changed. From a clean checkout S14 took 125 minutes: 66 of base flow,
+10 of base sign-off, 31 for the ECO round with its final stage and checks,
+10 of ECO sign-off and 6 for the views of both revisions.
 
 ## Layout of the repository
 
