@@ -110,6 +110,35 @@ the core by up to three hclk cycles. Bits 2 and 3 change when a commit
 finishes and keep their value until the next one does. ``hresetn`` clears
 bits 2 to 4.
 
+Revision B registers
+~~~~~~~~~~~~~~~~~~~~
+
+Revision B differs from release 1.0 only in the ID version and in STATUS
+bits 8 to 10. The specification, section "Revision B", gives the event
+transfer behind these bits and its timing.
+
+======  ======  ======  ===========  ======================================================
+Offset  Name    Access  Reset        Change in revision B
+======  ======  ======  ===========  ======================================================
+0x00    ID      RO      0x4D430202   15:8 version 2
+0x14    STATUS  RO/W1C  0x00000001   bits 8 to 10 are write-one-to-clear
+======  ======  ======  ===========  ======================================================
+
+=====  =============  ======  ================================================================
+Bit    Name           Access  Meaning in revision B
+=====  =============  ======  ================================================================
+8      prev_overrun   W1C     a previous-frame beat was dropped since this bit was last cleared
+9      next_overrun   W1C     a next-frame beat was dropped since this bit was last cleared
+10     vec_framing    W1C     a vector flag was out of place since this bit was last cleared
+=====  =============  ======  ================================================================
+
+A write with a one in bit 8, 9 or 10 clears that bit at the end of its data
+phase, and a zero leaves it alone. Each event sets its bit at most 27.6 ns
+(11 hclk cycles and 6 core cycles) after it happens in the core, and more
+than one core and two hclk cycles after. Bits 8 to 10 read 0 while the hclk
+side sees the core in reset and after ``hresetn``, and no event from before
+a core reset sets them again. ``hresetn`` clears bits 2 to 4 and 8 to 10.
+
 AHB transfers
 ~~~~~~~~~~~~~
 
@@ -170,4 +199,17 @@ Commit open when the core leaves reset          Acknowledged without applying, r
 ``hresetn`` with a captured, unapplied commit   The commit is cancelled and the core keeps its configuration.
 ``hresetn`` and ``core_rst_n`` together         Both domains restart; the core is not configured and the commit is idle.
 AHB transfer in the first cycle after reset     Taken.
+Revision B: W1C and an arrival at one edge      The bit stays set.
+Revision B: event shortly before a W1C          Reported after the write, setting the bit again, if its event edge
+                                                is less than ``9 Th + 6 Tc`` before the end of the write's data phase
+                                                and it had not yet arrived.
+Revision B: events during an open transfer      Kept pending in the core and sent in the next transfer, merged by kind.
+Revision B: W1C with zeros in bits 8 to 10      Those bits are unchanged.
+Revision B: ``core_rst_n`` in a transfer        Every event before the reset is dropped. Bits 8 to 10 read 0 until an
+                                                event after the reset arrives. The transfer never hangs.
+Revision B: ``hresetn`` before bits are set     The transfer is taken again after the reset, and its bits are set at
+                                                the third hclk edge at which ``hresetn`` is high.
+Revision B: ``hresetn`` after bits are set      The bits are cleared and the transfer's events are dropped. Pending
+                                                events are reported after the reset.
+Revision B: both resets together                Bits 8 to 10 are 0 and the transfer is idle.
 ==============================================  ========================================================================

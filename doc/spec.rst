@@ -479,6 +479,146 @@ configuration status and error flags reach hclk through two-flop
 synchronizers as levels. The commit request and the committed copy reach the
 core through the handshake.
 
+Revision B
+----------
+
+Revision B is the block with software clear of the three core flags in
+STATUS: previous-frame overrun (bit 8), next-frame overrun (bit 9) and vector
+framing (bit 10). In release 1.0 these bits were core levels that only a core
+reset cleared, so software that had handled an overrun could not see the
+next one without stopping the video. In revision B they are sticky bits in
+the hclk domain, set by events that the core sends across, and cleared by a
+STATUS write with a one in their place. The ID register's version field
+reads 2. Everything else, ports and timing included, is as in release 1.0,
+and the reference model, which covers the pixel arithmetic and no
+registers, serves both. Revision B is built as a functional ECO on the
+routed databases of both shipping clocks, 1.188 GHz and 1.2355 GHz.
+
+Events
+~~~~~~
+
+An event is a fill beat dropped by the previous-frame window (bit 8) or by
+the next-frame window (bit 9), or a misplaced vector flag (bit 10), as the
+sections "Reference windows" and "Vector buffer" define them. Each window and
+the vector buffer keep a pending bit, which the event sets at the core edge
+that ends the cycle in which it happens. For a dropped beat that is the edge
+after the one at which the beat is sampled at the port, since a beat is
+checked against the slot state in the cycle after it is on the port.
+
+The three pending bits cross to hclk in a four-phase transfer, in the same
+pattern as the commit handshake:
+
+1. When no transfer is open and a pending bit is set, the core copies the
+   three pending bits into an in-flight mask, clears them and raises its
+   request, all at one core edge (the launch). An event at the launch edge
+   itself stays pending for the next transfer.
+2. The request passes a two-flop synchronizer into hclk. At the hclk edge
+   after the one at which the synchronized request is first seen high, the
+   hclk side ORs the in-flight mask into the sticky bits and raises its
+   acknowledge. With no transfer open, the bits are therefore set at the
+   third hclk edge after the launch.
+3. The acknowledge passes a two-flop synchronizer into the core, and the
+   core drops its request at the core edge after it first sees the
+   acknowledge high.
+4. The hclk side drops the acknowledge at the hclk edge after it first sees
+   the request low, and the transfer is closed once the core sees the
+   acknowledge low. The next launch can come at the core edge after that.
+
+The in-flight mask changes only at a launch, while no request is open, and
+hclk reads it only after it has seen the request, so the mask needs no
+synchronizer. Events that happen during an open transfer wait in the pending
+bits, and several events of one kind merge into one bit. A clear never
+crosses to the core.
+
+Latency
+~~~~~~~
+
+Let ``Th`` be the hclk period and ``Tc`` the core period. A synchronizer
+sees a change at its second edge, and the first edge comes up to one period
+after the change, so each crossing takes more than two and at most three
+periods of the receiving clock.
+
+============================  ==========================  ==========================
+Step                          Shortest                    Longest
+============================  ==========================  ==========================
+Event edge to launch          ``Tc``                      ``Tc`` when idle
+Launch to bits set            more than ``2 Th``          ``3 Th``
+Bits set to request low       more than ``2 Tc``          ``3 Tc``
+Request low to acknowledge    more than ``2 Th``          ``3 Th``
+low
+Acknowledge low to next       more than ``2 Tc``          ``3 Tc``
+launch
+============================  ==========================  ==========================
+
+With no transfer open, the bits are set more than ``Tc + 2 Th`` and at most
+``Tc + 3 Th`` after the event edge. The worst case is an event at a launch
+edge: it waits for the whole transfer, at most ``6 Th + 6 Tc``, and then for
+its own launch to bits set, at most ``3 Th``. So every event sets its bit at
+most ``9 Th + 6 Tc`` after its event edge, which is 27.6 ns at 1.188 GHz and
+27.4 ns at 1.2355 GHz (11 hclk cycles). A STATUS read returns the bit as set
+when its address phase ends at or after the edge at which the bit is set.
+
+Software clear
+~~~~~~~~~~~~~~
+
+A STATUS write clears each of bits 8 to 10 that has a one in the write data,
+at the end of its data phase, and zeros leave a bit alone. Bit 4 keeps its
+own write-one-to-clear meaning, and the other bits ignore writes. When an
+event's transfer sets a bit at the same hclk edge at which a write clears
+it, the bit stays set.
+
+An event that happened in the core shortly before a write can arrive after
+the write and set the bit again. Such an event has its event edge at most
+``9 Th + 6 Tc`` before the edge that ends the write's data phase (11 hclk
+cycles and 6 core cycles, 27.6 ns at 1.188 GHz), or at most ``Tc + 3 Th``
+before it when no transfer was open. An event less than ``Tc + 2 Th`` before
+that edge always sets the bit after the write. A read right after a write
+returns the cleared value unless such an event has arrived. Software that
+clears a bit and wants to know whether the core is still dropping beats
+reads STATUS again after 28 ns.
+
+Resets in revision B
+~~~~~~~~~~~~~~~~~~~~
+
+The bits still mean "since the last core reset", and the minimum reset
+lengths of release 1.0 stand.
+
+``core_rst_n`` clears the pending bits and the core side of the transfer:
+the request falls. The acknowledge synchronizer has no reset and keeps
+following the hclk side. An acknowledge that the reset cut short falls at
+most ``3 Th`` after the request, and the core sees it low ``3 Tc`` later
+(9.9 ns in all), which the shortest core reset of 16 core cycles (12.9 ns at
+1.2355 GHz) outlasts. The core therefore never opens a transfer that the
+hclk side could take for the one before. The hclk side clears bits 8 to 10 at
+every hclk edge at which it sees the core in reset (the same synchronized
+reset level that sets bit 4), and that clear wins over an arriving transfer.
+Every event before a core reset, pending or in flight, is therefore dropped
+with the bits, whatever cycle of a transfer the reset meets. The bits read 0
+from the third hclk edge after the core's internal reset asserts (four core
+edges after the pin falls) until an event after the reset arrives. Before
+that edge, a transfer still in flight can set its bit for a few cycles.
+
+``hresetn`` clears bits 8 to 10 and the hclk side of the transfer (the
+request synchronizer and the acknowledge). The core side goes on:
+
+* If ``hresetn`` is low at the hclk edge at which a transfer's bits would be
+  set, or at any earlier edge of that transfer, the request is still high
+  when the reset ends. The transfer is taken again, and its bits are set at
+  the third hclk edge at which ``hresetn`` is high. The event is reported
+  once, after the reset.
+* If ``hresetn`` falls after that edge, the bits that the transfer set are
+  cleared with every other bit, and the event is dropped. The core drops its
+  request at most ``3 Tc`` after the acknowledge rises, which is well before
+  a reset of at least two hclk cycles ends, so the transfer is never taken a
+  second time.
+* A core that is waiting for the acknowledge to fall sees it low after the
+  reset and closes the transfer. Events still pending are reported after the
+  reset in the usual way.
+
+With both resets together, every bit and both sides of the transfer are
+cleared, and the block starts idle. Neither reset can leave the transfer
+hung, and no event is reported twice.
+
 Clocks and modes
 ----------------
 
