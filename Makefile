@@ -161,39 +161,73 @@ $(BUILD_DIR)/final.png: $(KEYS)/final_image.key | $(BUILD_DIR)/final.def
 	klayout -b -r flow/image.py -rd def_file=$(BUILD_DIR)/final.def -rd image=$@ -rd wires=1 -rd lefs="$(IMAGE_LEFS)"
 	$(call end_stage,final_image)
 
-# Hand-off views: a session for each corner and each mode
-VIEWS_DIR = $(BUILD_DIR)/views
-VIEWS_ENV = VIEWS_ODB=$(BUILD_DIR)/final.odb VIEWS_SPEF=$(BUILD_DIR)/final.spef VIEWS_DIR=$(VIEWS_DIR)
-VIEW_FILES = $(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-	$(foreach corner,SS TT FF,$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
-	$(foreach mode,func shift,$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
-	$(foreach view,lef v gds,$(VIEWS_DIR)/$(DESIGN).$(view))
+# Hand-off views of one revision
+# $(eval $(call hand_off_views,TARGET,FOLDER,CORE_PERIOD,FINAL_KEY)) makes
+# TARGET write the views of the revision built in FOLDER from its final
+# database, parasitics and GDS. FINAL_KEY is the key of that folder's final
+# stage, and the views keep their own key and done record in FOLDER/keys.
+VIEW_INPUTS = flow/views.tcl scripts/check_liberty.tcl scripts/compare_model.tcl $(BLOCK_CONFIG) $(SDC_FILES)
+view_files = $(foreach corner,SS TT FF,$(1)/views/$(DESIGN)_$(corner).lib $(1)/views/$(DESIGN)_$(corner).spef) \
+	$(foreach mode,func shift,$(1)/views/$(DESIGN)_$(mode).sdc) \
+	$(foreach view,lef v gds,$(1)/views/$(DESIGN).$(view)) \
+	$(1)/model_compare/model_compare.txt
+views_env = BUILD_DIR=$(1) CORE_PERIOD=$(2) VIEWS_ODB=$(1)/final.odb VIEWS_SPEF=$(1)/final.spef VIEWS_DIR=$(1)/views
 
-.PHONY: views eco eco-checks eco-signoff eco-views
-views: $(VIEW_FILES)
+# Session: folder, time limit, command, log name
+views_session = start=$$(date +%s); \
+	timeout $(2) $(3) 2>&1 | tee $(1)/$(4).log; \
+	echo "$(4) $$(( $$(date +%s) - start )) s" | tee -a $(1)/runtimes.txt
 
-$(KEYS)/views.key: $(KEYS)/final.key FORCE
-	+@$(call stage_key,final,flow/views.tcl $(BLOCK_CONFIG) $(SDC_FILES),CORE_PERIOD OPENROAD OPENROAD_VERSION)
+define hand_off_views
+.PHONY: $(1)
+$(1): $(call view_files,$(2))
+
+$(2)/keys/views.key: $(4) FORCE
+	+@scripts/stage_key.sh -k $(4) -v 'CORE_PERIOD=$(3)' -v 'OPENROAD=$(OPENROAD)' \
+		-v 'OPENROAD_VERSION=$$(OPENROAD_VERSION)' $$@ $(VIEW_INPUTS)
 
 # One grouped target, so that the stage leaves a done record and reruns only
 # when its key changes
-$(VIEW_FILES) &: $(KEYS)/views.key | $(FINAL_VIEWS) $(BUILD_DIR)/final.gds
-	$(call begin_stage,views)
-	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=liberty $(OPENROAD) flow/views.tcl,views_SS)
-	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=TT VIEWS=liberty $(OPENROAD) flow/views.tcl,views_TT)
-	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=FF VIEWS=liberty $(OPENROAD) flow/views.tcl,views_FF)
-	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=func $(OPENROAD) flow/views.tcl,views_func)
-	$(call stage,900,env $(VIEWS_ENV) VIEWS_CORNER=SS VIEWS=shift $(OPENROAD) flow/views.tcl,views_shift)
-	$(call stage,600,env $(VIEWS_ENV) VIEWS_CORNER=TT VIEWS='lef verilog' $(OPENROAD) flow/views.tcl,views_abstract)
-	cp $(BUILD_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	for corner in SS TT FF; do cp $(BUILD_DIR)/final.spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; done
-	$(call end_stage,views)
+$(call view_files,$(2)) &: $(2)/keys/views.key | $(2)/final.odb $(2)/final.spef $(2)/final.gds
+	@rm -f $(2)/keys/views.done
+	@mkdir -p $(2)/views $(2)/model_compare
+	@for corner in SS TT FF; do \
+		$$(call views_session,$(2),900,env $(call views_env,$(2),$(3)) VIEWS_CORNER=$$$$corner VIEWS=liberty \
+			$(OPENROAD) flow/views.tcl,views_$$$$corner); \
+	done
+	@for mode in func shift; do \
+		$$(call views_session,$(2),900,env $(call views_env,$(2),$(3)) VIEWS_CORNER=SS VIEWS=$$$$mode \
+			$(OPENROAD) flow/views.tcl,views_$$$$mode); \
+	done
+	@$$(call views_session,$(2),600,env $(call views_env,$(2),$(3)) VIEWS_CORNER=TT VIEWS='lef verilog' \
+		$(OPENROAD) flow/views.tcl,views_abstract)
+	cp $(2)/final.gds $(2)/views/$(DESIGN).gds
+	for corner in SS TT FF; do cp $(2)/final.spef $(2)/views/$(DESIGN)_$$$$corner.spef; done
+# Read-back of each model, and its port slack against the flat block
+	@for corner in SS TT FF; do \
+		$$(call views_session,$(2),120,env LIBERTY=$(2)/views/$(DESIGN)_$$$$corner.lib LEF=$(2)/views/$(DESIGN).lef \
+			$(OPENROAD) scripts/check_liberty.tcl,check_liberty_$$$$corner); \
+	done
+	@for corner in SS TT FF; do \
+		for side in flat model; do \
+			$$(call views_session,$(2),900,env $(call views_env,$(2),$(3)) \
+				COMPARE_DIR=$(2)/model_compare COMPARE_SIDE=$$$$side COMPARE_CORNER=$$$$corner \
+				$(OPENROAD) scripts/compare_model.tcl,model_compare/$$$${side}_$$$$corner); \
+		done; \
+	done
+	@env COMPARE_SIDE=table COMPARE_DIR=$(2)/model_compare COMPARE_PERIOD=$(3) \
+		$(OPENROAD) scripts/compare_model.tcl
+	@cp $(2)/keys/views.key $(2)/keys/views.done
+endef
+
+.PHONY: eco eco-checks eco-signoff
+$(eval $(call hand_off_views,views,$(BUILD_DIR),$(CORE_PERIOD),$(KEYS)/final.key))
 
 # ECO revision at 1.2355 GHz
 # Its rounds run on the base's final database through the post-route stage,
 # in a build folder of their own, and the revision then goes through the
 # same final, GDS and view steps.
-ECO_DIR := build/$(DESIGN)_eco
+ECO_DIR ?= build/$(DESIGN)_eco
 ECO_PERIOD := 809.39
 ECO_KEYS := $(ECO_DIR)/keys
 ECO_ENV := BUILD_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD)
@@ -244,55 +278,64 @@ eco-checks: $(ECO_DIR)/final.odb
 	echo "ECO checks failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# The ECO revision's views come from its own final database, with the same
+# The ECO revision's views come from its own final database, in the same
 # sessions as the base's
-ECO_VIEWS_ENV := BUILD_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD) VIEWS_ODB=$(ECO_DIR)/final.odb \
-	VIEWS_SPEF=$(ECO_DIR)/final.spef VIEWS_DIR=$(ECO_DIR)/views
-
-eco-views: $(ECO_FINAL) $(ECO_DIR)/final.gds
-	@mkdir -p $(ECO_DIR)/views
-	for corner in SS TT FF; do \
-		env $(ECO_VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS=liberty timeout 900 $(OPENROAD) flow/views.tcl > $(ECO_DIR)/views_$$corner.log 2>&1 \
-			|| { tail -5 $(ECO_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	for mode in func shift; do \
-		env $(ECO_VIEWS_ENV) VIEWS_CORNER=SS VIEWS=$$mode timeout 900 $(OPENROAD) flow/views.tcl > $(ECO_DIR)/views_$$mode.log 2>&1 \
-			|| { tail -5 $(ECO_DIR)/views_$$mode.log; exit 1; }; \
-	done
-	env $(ECO_VIEWS_ENV) VIEWS_CORNER=TT VIEWS='lef verilog' timeout 600 $(OPENROAD) flow/views.tcl > $(ECO_DIR)/views_abstract.log 2>&1 \
-		|| { tail -5 $(ECO_DIR)/views_abstract.log; exit 1; }
-	for corner in SS TT FF; do cp $(ECO_DIR)/final.spef $(ECO_DIR)/views/$(DESIGN)_$$corner.spef; done
-	cp $(ECO_DIR)/final.gds $(ECO_DIR)/views/$(DESIGN).gds
+$(eval $(call hand_off_views,eco-views,$(ECO_DIR),$(ECO_PERIOD),$(ECO_KEYS)/eco_final.key))
 
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log
 
-# Whole sign-off of both revisions: the flow to GDS, the project's own checks
-# on the routed design, every check of signoff in both modes at both corners,
-# then the ECO revision on the base's database with its own checks and
-# sign-off, and the hand-off views of both. A failing step does not stop the
-# run, and fails the target at the end.
+# Whole sign-off of every revision: the base flow to GDS, then one pipeline
+# a revision, side by side in one make: its round (none for the base), its
+# own checks, its signoff run and its hand-off views. A failing step does not
+# stop the others, and fails the target at the end.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= -j 4
+.PHONY: signoff release-base release-eco release-b release-b-eco
+
 signoff: final
+	$(MAKE) --no-print-directory -k -j 4 release-base release-eco release-b release-b-eco
+
+release-base: views
 	@failed=""; \
 	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_final.log || failed="$$failed floorplan"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(BUILD_DIR)/final.odb || failed="$$failed scan-shift"; \
-	$(MAKE) --no-print-directory reset-xcheck || failed="$$failed reset-xcheck"; \
+	SIMS_DIR=$(BUILD_DIR)/sims ODB=$(BUILD_DIR)/final.odb scripts/scan_shift.sh || failed="$$failed scan-shift"; \
+	SIMS_DIR=$(BUILD_DIR)/sims scripts/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
 	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(BUILD_DIR)/hold_buffers.txt || failed="$$failed hold-buffers"; \
-	signoff run signoff/$(DESIGN).toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	echo "base revision failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+release-eco: eco eco-views
+	@failed=""; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_DIR)/final.odb || failed="$$failed eco-scan-shift"; \
-	signoff run signoff/$(DESIGN)_eco.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed eco-signoff"; \
-	$(MAKE) --no-print-directory views eco-views || failed="$$failed views"; \
-	echo "own checks and sign-off failed:$${failed:- none}"; \
+	SIMS_DIR=$(ECO_DIR)/sims ODB=$(ECO_DIR)/final.odb scripts/scan_shift.sh || failed="$$failed scan-shift"; \
+	ODB=$(ECO_DIR)/final.odb $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(ECO_DIR)/hold_buffers.txt || failed="$$failed hold-buffers"; \
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	echo "ECO revision failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+release-b: revision-b revision-b-views
+	@failed=""; \
+	scripts/revision_checks.sh $(REVB_BASE_DIR) $(BUILD_DIR) $(REVB_SRC)/design.json || failed="$$failed checks"; \
+	signoff run signoff/$(DESIGN)_b.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	echo "revision B at 1.188 GHz failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+release-b-eco: revision-b-eco revision-b-eco-views
+	@failed=""; \
+	scripts/revision_checks.sh $(REVB_ECO_DIR) $(BUILD_DIR) $(REVB_SRC)/design.json || failed="$$failed checks"; \
+	signoff run signoff/$(DESIGN)_b_eco.toml $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	echo "revision B at 1.2355 GHz failed:$${failed:- none}"; \
 	test -z "$$failed"
 
 # Flow through placement with its checks, then the early sign-off and the
-# lock, design and bench groups
-ci: model-check place reset-xcheck scan-shift
+# lock, design and bench groups, and the bench groups of revision B on its
+# patched copy
+ci: model-check place reset-xcheck scan-shift revision-b-source
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb -j 4
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run signoff/$(DESIGN)_b.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_b
 
 # Reference model tests and the generated cases
 model-check:
@@ -303,3 +346,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include scripts/sims.mk
+include eco/revision_b.mk

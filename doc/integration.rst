@@ -33,12 +33,22 @@ File                        Contents
 ``hyrrokkin_mc.gds``        layout
 ==========================  ===========================================================================
 
-The cell is ``hyrrokkin_mc`` in every Liberty file. Each model is written in
-an OpenROAD session that has only its own corner's libraries loaded, because
-with several corners loaded the fast model gets the slow clock-to-output and
-hides hold misses at the top. A quick way to check that the right file is
-loaded is the clock-to-output of ``pix_valid`` into the smallest load of its
-table (1.44 fF), which falls by about a third from SS to FF.
+The cell is ``hyrrokkin_mc`` in every Liberty file, and its area is that of
+the die, 28,018 um2 (210.06 x 133.38 um). write_timing_model gives the area
+of the cells inside and ends that line without its semicolon, so the views
+step rewrites the attribute from the database's die box. Each model is
+written in an OpenROAD session that has only its own corner's libraries
+loaded, because with several corners loaded the fast model gets the slow
+clock-to-output and hides hold misses at the top. A quick way to check that
+the right file is loaded is the clock-to-output of ``pix_valid`` into the
+smallest load of its table (1.44 fF), which falls by about a third from SS to
+FF.
+
+``make views`` then reads each model back in a fresh OpenROAD session
+(``scripts/check_liberty.tcl``) and stops on any reader warning or error, on
+any statement without its semicolon (OpenSTA itself accepts one), and on an
+area other than the abstract's. It also times each model against the flat
+block, as described under "Models against the flat block" below.
 
 The kit's extraction rules hold a single interconnect model, so the three
 SPEF files are one extraction of the routed block, copied under each
@@ -279,8 +289,14 @@ Timing model limits
 
 The models are written without input drivers, because write_timing_model
 counts an input's driving cell into every arc of that input (about 38 ps on
-a clock-to-output at TT), and the top adds its own
-driver. The arcs include the block's 5% early and late derates.
+a clock-to-output at TT), and the top adds its own driver.
+
+The arcs leave out the block's 5% early and late derates. write_timing_model
+does not apply them, and a model written with every derate set to 1 is the
+same file. The top's own derates therefore apply to the clock-to-output arcs,
+but not to the setup and hold arcs, which fold in the block's clock tree and
+input paths underated. Each output also has a single clock-to-output table,
+which serves hold as well as setup.
 
 The models are functional only. ``scan_en`` is held low in them and has no
 arc, so scan shift at the top is timed flat with the netlist, the SPEF and
@@ -292,3 +308,85 @@ either. ``core_rst_n`` has a setup arc to ``core_clk`` and no hold arc.
 Hold across the boundary is best confirmed by flat timing, which the models
 cannot replace. For a flat run, read the block's netlist with the top's, and
 the block's SPEF with ``read_spef -path`` and the block's instance name.
+
+Models against the flat block
+-----------------------------
+
+``make views`` checks each model against the block it stands for
+(``scripts/compare_model.tcl``). A generated wrapper instances
+``hyrrokkin_mc`` as one cell from the abstract and the corner's model, with
+ports of the same names, and is timed under the functional SDC with its
+input drivers and loads. The flat block is timed from its final database and
+SPEF under the same SDC. Every corner and every side has a session of its
+own, and the worst slack of each port group is compared. The stage fails
+when either side gives no figure for a group that has ports in that
+direction. It adds about two minutes to the views, and its report is
+``model_compare/model_compare.txt`` in the revision's build folder.
+
+The wrapper has no registers for ``-reference_pin``, so on both sides the
+budgets count from the clock port edge, with the clocks propagated after the
+SDC is read. Input hold slack is therefore negative by about the block's
+insertion delay, and output setup slack is low by the same amount. Counting
+from the register at the mean arrival, as sign-off does, moves the flat and
+the model figure of a row alike. The groups are the SDC's interfaces:
+``prev_fill_*``, ``next_fill_*``, ``vec_*``, ``credit_*``, ``pix_*``,
+``ahb_*``, ``scan_*``, and ``reset`` for ``core_rst_n`` and ``hresetn``.
+
+The figures below are those of the base revision at 841.75 ps, from a
+rebuild of release 1.0's flow, constraints and RTL (5c60274), compared at
+checkout 464d9f7, where those files are unchanged. The ECO revision's models
+have not been compared yet, because no ECO database of that checkout was
+built.
+
+Worst slack in ps, with budgets counted from the clock port edge:
+
+==========  =============  ========  ========  ========  ========  ========  ========
+Group       Check           SS flat  SS model   TT flat  TT model   FF flat  FF model
+==========  =============  ========  ========  ========  ========  ========  ========
+prev_fill   input setup       471.3     497.3     510.0     528.7     529.5     544.2
+prev_fill   input hold       -207.9    -188.4    -174.8    -159.4    -159.0    -145.6
+next_fill   input setup       458.0     483.6     499.7     518.3     522.0     536.6
+next_fill   input hold       -201.3    -179.4    -171.0    -154.9    -155.5    -141.6
+vec         input setup       417.6     448.7     468.3     490.1     496.3     508.0
+vec         input hold       -192.0    -170.2    -159.2    -143.3    -145.2    -131.3
+vec         output setup      -22.2     -26.8     107.6     104.3     181.3     178.8
+vec         output hold       419.1     445.1     310.2     329.8     248.7     264.0
+credit      output setup      -53.3     -57.9      85.0      81.7     163.8     161.0
+credit      output hold       419.6     445.3     310.4     329.7     247.6     262.4
+pix         input setup       357.4     384.0     392.9     412.7     407.6     423.9
+pix         input hold       -216.0    -191.3    -176.7    -158.7    -154.3    -140.1
+pix         output setup     -161.3    -183.2     -13.9     -28.2      69.5      59.1
+pix         output hold       376.8     414.8     281.4     309.1     227.8     249.0
+ahb         input setup       556.1     591.3     724.8     747.8     814.6     831.0
+ahb         input hold        -55.7     -42.8     -46.8     -38.2     -46.6     -40.2
+ahb         output setup      765.0     743.7     848.0     833.7     896.0     885.7
+ahb         output hold       202.6     232.2     145.1     166.4     112.1     128.0
+scan        input setup       415.0     437.1     412.8     430.3     414.0     428.6
+scan        input hold       -243.8    -221.8    -189.4    -173.4    -160.5    -147.4
+scan        output setup     -232.9    -236.4     -73.6     -76.8      16.6      13.9
+scan        output hold       219.6     234.4     154.8     165.8     117.9     125.9
+reset       input setup       784.7     841.0     802.9     910.4     811.9     939.7
+reset       input hold        -44.8     -32.1     -36.5     -27.7     -36.0     -29.0
+==========  =============  ========  ========  ========  ========  ========  ========
+
+The differences have three causes.
+
+- Inputs: the model is optimistic in setup and hold alike, by 13 to 35 ps at
+  SS, 9 to 23 ps at TT and 6 to 16 ps at FF. Its setup and hold arcs carry
+  the block's clock tree and input paths without the 5% derates, which the
+  top cannot add to a timing check. With every derate set to 1 on both sides,
+  ``prev_fill_data[17]`` agreed with the flat block within 0.6 ps in setup
+  and ``prev_fill_data[115]`` within 0.3 ps in hold at SS.
+- Outputs: setup is 3 to 22 ps pessimistic and hold 15 to 38 ps optimistic at
+  SS (3 to 14 and 11 to 28 ps at TT, 3 to 10 and 8 to 21 ps at FF). The single clock-to-output table lies above the flat block's late path
+  (``pix_data[19]`` at SS, without derates: 542.5 ps in the model, 521.5 ps
+  flat), and hold uses that same table, while the flat block's early path of
+  ``pix_data[7]`` is 30 ps shorter than its late one. The cause of the higher
+  late value has not been isolated.
+- ``core_rst_n``: the SDC bounds it with a ``set_max_delay`` that ignores
+  clock latency, while its model arc is a setup check that folds the block's
+  clock tree in, so the two figures (56 to 128 ps apart) do not measure the
+  same thing. ``core_rst_n`` only enters the reset synchronizer.
+
+At the top, the model's output setup can be used as it is. Input setup and
+all hold checks need the margins above, or flat timing.

@@ -130,7 +130,26 @@ set ::clock_tree_built 1
 # Timing model
 if {"liberty" in $views} {
     read_mode func 0
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+    set lib_file $views_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $lib_file
+
+    # write_timing_model gives the area of the cells inside, and ends that
+    # line without its semicolon, which stricter Liberty readers reject. The
+    # top places the whole die, so the attribute is rewritten with its area.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set microns [$block getDbUnitsPerMicron]
+    set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / ($microns * $microns)}]]
+    set stream [open $lib_file]
+    set text [read $stream]
+    close $stream
+    if {[regsub -line {^(\s*)area : [-+0-9.eE]+\s*;?$} $text "\\1area : $die_area ;" text] != 1} {
+        error "$lib_file has no single area attribute to rewrite"
+    }
+    set stream [open $lib_file w]
+    puts -nonewline $stream $text
+    close $stream
+    puts "$lib_file: area $die_area um2"
 
     # Clock insertion at the registers, for the integration notes
     set report [open $views_dir/${design}_${corner}_clocks.txt w]

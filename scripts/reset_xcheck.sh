@@ -2,7 +2,7 @@
 # Four-state reset check of the RTL in Icarus
 set -euo pipefail
 
-out=build/sims
+out=${SIMS_DIR:-build/sims}
 log=$out/reset_xcheck.log
 start=$(date +%s)
 mkdir -p $out
@@ -12,8 +12,11 @@ fail() {
     exit 1
 }
 
-# RTL from design.json. A file named in RTL_COPY replaces the one of the same name.
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL from design.json, or from a revision's copy in DESIGN_JSON. A file named
+# in RTL_COPY replaces the one of the same name.
+design=${DESIGN_JSON:-design.json}
+[ -f "$design" ] || fail "no file $design"
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $design)
 for copy in ${RTL_COPY:-}; do
     [ -f "$copy" ] || fail "no file $copy"
     files=$(for file in $files; do

@@ -2,7 +2,7 @@
 # Scan shift simulation of the placed netlist through every chain, in Icarus
 set -euo pipefail
 
-out=build/sims
+out=${SIMS_DIR:-build/sims}
 log=$out/scan_shift.log
 build_dir=${BUILD_DIR:-build/hyrrokkin_mc}
 odb=${ODB:-$build_dir/place.odb}

@@ -4,6 +4,9 @@ if {[info exists ::env(ODB)]} {
     set odb_file $::env(ODB)
 }
 set out build/sims
+if {[info exists ::env(SIMS_DIR)]} {
+    set out $::env(SIMS_DIR)
+}
 read_db $odb_file
 set block [ord::get_db_block]
 

@@ -215,6 +215,14 @@ module hyrrokkin_mc_tb;
     return int'(random32() % 32'(limit));
   endfunction
 
+  // $realtime goes through a real variable, because Verilator truncates it to the time unit
+  // inside a product
+  function automatic longint time_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   function automatic longint cycle_time_ps(input int n);
     return longint'(core_low_ps) + (longint'(n) - 1) * longint'(period_ps);
   endfunction
@@ -498,7 +506,7 @@ module hyrrokkin_mc_tb;
     @(posedge core_clk);
     #(real'(period_ps) * (0.1 + 0.008 * below(100)) / 1000.0);
     core_rst_n = 1'b0;
-    fall_ps = longint'($realtime * 1000.0);
+    fall_ps = time_ps();
     rise_ps = fall_ps + longint'(length) * longint'(period_ps);
     u_hub.junk_nodes = 2 + below(3);
     $display("core_rst_n low for %0d cycles at cycle %0d, output word %0d", length, cycle, u_writer.index);
@@ -506,7 +514,7 @@ module hyrrokkin_mc_tb;
       core_cycles(8);
       commit(frame_number(0));
     end
-    now_ps = longint'($realtime * 1000.0);
+    now_ps = time_ps();
     if (now_ps >= rise_ps)
       fail("core reset ran past its length while committing");
     else
@@ -722,12 +730,12 @@ module hyrrokkin_mc_tb;
       // expected first word; the transfer starts two and a half hclk periods ahead of that
       target_ps = cycle_time_ps(c + 10) + longint'(offset) * longint'(period_ps);
       lock_ahb();
-      now_ps = longint'($realtime * 1000.0);
+      now_ps = time_ps();
       if (target_ps - 6250 > now_ps)
         #(real'(target_ps - 6250 - now_ps) / 1000.0);
       @(posedge hclk);
       u_ahb.transfer(1'b1, COMMIT_ADDR, 32'(number), 3'b010, unused, error);
-      end_ps = longint'($realtime * 1000.0);
+      end_ps = time_ps();
       unlock_ahb();
       if (error) begin
         fail($sformatf("frame %0d: COMMIT of frame %04h got ERROR", k, number));
