@@ -300,9 +300,19 @@ foreach bit {2 3 4} {
         "u_config.u_status_sync.q\\\[$bit\\\]\$_SDFF_PN0_"
 }
 set level_sync [find_inst {u_config.u_status_sync.q\[0\]$_SDFF_PN1_}]
-set config_ack [find_inst {u_config.acknowledge$_SDFFE_PN0P_}]
 set sync_anchor_place [[find_inst [lindex $old_sync 1]] getLocation]
-set core_place [$config_ack getLocation]
+
+# The core side of the transfer sits amid the three pending bits (the two
+# windows and the vector buffer, up to 115 um apart), because the launch goes
+# out to each of them and back within one core cycle
+set xs {}
+set ys {}
+foreach name $window_flags {
+    lassign [[find_inst $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+set core_place [list [expr {([tcl::mathop::+ {*}$xs]) / 3}] [expr {([tcl::mathop::+ {*}$ys]) / 3}]]
 
 # Ports and shared nets
 set hresetn [nearest_copy [port_net hresetn] {*}$sync_anchor_place]
@@ -356,7 +366,7 @@ set any [gate NAND3x1_ASAP7_75t_R eco_event_any $core_location \
     [list A [lindex $pending_n 0] B [lindex $pending_n 1] C [lindex $pending_n 2]]]
 set launch_n [gate NAND3x1_ASAP7_75t_R eco_event_launch_n $core_location \
     [list A $request_n B $acknowledge_seen_n C $any]]
-set launch [gate INVx1_ASAP7_75t_R eco_event_launch $core_location [list A $launch_n]]
+set launch [gate INVx3_ASAP7_75t_R eco_event_launch $core_location [list A $launch_n]]
 foreach pending $pending_n old $feedback index {0 1 2} {
     new_cell OR2x2_ASAP7_75t_R eco_event_keep_$index [[[driver_of $pending] getInst] getLocation] \
         [list A $pending B $launch Y $old]

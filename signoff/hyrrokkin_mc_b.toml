@@ -145,14 +145,14 @@ reason = "the result is held while the acknowledge is high and captured when the
 workload = "test=workload,seed=1"
 
 # Frozen against the routed base
-# The new flops join the ungated leaf nets nearest to the commit handshake,
+# The new flops join the ungated leaf nets nearest to the event transfer,
 # one of each clock, so those two leaves gain sinks and are routed again.
 # The rest of the tree is held.
 [frozen]
 start = "build/hyrrokkin_mc/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["clknet_leaf_36_core_clk_root_regs", "clknet_3_4__leaf_hclk_root_regs"]
+except = ["clknet_leaf_86_core_clk_root_regs", "clknet_3_4__leaf_hclk_root_regs"]
 reason = "revision B's new flops join these ungated leaf nets, which gain sinks and are routed again"
 
 # ECO touch limit: new, removed, resized and moved cells over the base's
