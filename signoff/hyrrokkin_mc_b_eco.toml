@@ -150,15 +150,17 @@ reason = "the result is held while the acknowledge is high and captured when the
 workload = "test=workload,seed=1 +period_ns=0.80939"
 
 # Frozen against the routed base
-# The new flops join the ungated leaf nets nearest to the event transfer,
-# one of each clock, so those two leaves gain sinks and are routed again.
-# The rest of the tree is held.
+# Revision B adds twelve flops on two ungated leaf nets, one of each clock,
+# and removes the six synchronizer flops of the old status levels, so those
+# are the tree's only changes. The rest of the tree is held.
 [frozen]
 start = "build/hyrrokkin_mc/final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["clknet_leaf_86_core_clk_root_regs", "clknet_3_4__leaf_hclk_root_regs"]
-reason = "revision B's new flops join these ungated leaf nets, which gain sinks and are routed again"
+except = ["u_config.event_*", "u_config.u_event_*", "u_registers.core_flags*",
+    "u_config.u_status_sync.sample[2]*", "u_config.u_status_sync.sample[3]*", "u_config.u_status_sync.sample[4]*",
+    "u_config.u_status_sync.q[2]*", "u_config.u_status_sync.q[3]*", "u_config.u_status_sync.q[4]*"]
+reason = "revision B's new flops join two ungated leaf nets and its removed synchronizer flops leave theirs; the leaves are routed again"
 
 # ECO touch limit: new, removed, resized and moved cells over the base's
 [[goal]]
