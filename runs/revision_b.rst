@@ -1,0 +1,76 @@
+Revision B rounds
+=================
+
+Revision B makes STATUS bits 8 to 10 write-one-to-clear (the specification,
+section Revision B). It is a functional ECO on the base's routed database:
+``eco/revision_b.tcl`` finds the three old flag registers, the status
+synchronizer bits and the STATUS read path by name, adds the event transfer
+and the sticky bits as cells, and removes the synchronizer bits with the
+logic that only they used. ``eco/revision_b_base.tcl`` runs it at
+1.188 GHz with a repair held to data paths, and ``eco/revision_b_eco.tcl``
+runs it at 1.2355 GHz followed by ``eco/round1.tcl``. Both go through the
+released post-route stage (``make revision-b``, ``make revision-b-eco``).
+
+Before any round, the edit was run on the placed base in a scratch session
+and checked by ``signoff run --only equiv`` against the patched RTL's own
+synthesis (pass) and by the scan shift through every chain of that netlist
+(pass, chain 6 at 985 flops).
+
+B1: first round at 1.188 GHz
+----------------------------
+
+B1 ran ``make revision-b`` on the base rebuilt in this checkout's build
+folder (commit 102d261, base ``final.def`` and ``final.v`` equal to S14's
+figures: setup +35.6 ps, hold +8.8 ps on the flow's report). Its core flops
+were anchored at the commit handshake's acknowledge flop, next to the AHB
+slave in the north-west.
+
+::
+
+   revision B: core flops join leaf clknet_leaf_36_core_clk_root_regs at u_config.acknowledge$_SDFFE_PN0P_
+   revision B: hclk flops join leaf clknet_3_4__leaf_hclk_root_regs at u_registers.phase\[7\]$_SDFF_PN1_
+   revision B: 59 cells added (12 flops), 6 flops removed, 7 gates swept
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   setup_wns_slow_after -24.6
+   setup_failing_endpoints_after 2
+
+The route was clean (0 violations, 101 nets routed again, 26 minutes of
+detailed route at a 21.5 GB peak, 34 minutes for the round), but setup
+failed by 24.6 ps on two endpoints. Both paths run from a pending bit (the
+vector buffer's, in the east) to the launch gates at the commit handshake
+and back to a pending bit's feedback, 115 um each way on an INVx1 and a
+NAND3x1. The repair did not see it, because the new nets had no extracted
+parasitics and the estimate fell back to wire-load models (EST-0027).
+
+A sign-off of B1 (``signoff run signoff/hyrrokkin_mc_b.toml``) passed 27
+checks, among them equiv, rtl, gatesim of the revision B bench on both
+netlists, crossings, structure, power, ir, drc, lvs, clocks, coverage and
+mutants. It failed slack (above), record (no recorded row yet) and frozen:
+the frozen table excepted the two leaf nets, while the check reports the
+tree's changes by flop (12 added, 6 removed), so the exception names matched
+nothing. The touch figure was 0.13%.
+
+The fix puts the core side of the transfer amid the three pending bits and
+drives the launch with an INVx3, and the frozen tables list the added and
+removed flops. The same edit on the base, legalized and timed with
+placement parasitics in a scratch session, gave -26.8 ps for B1's placement
+(against -24.6 ps routed) and +225 ps on the launch loop with the fix.
+
+The two changed leaves, timed from the base's and B1's extraction (one
+corner a session, ``scripts/leaf_timing.tcl``):
+
+=================================  ======  =======  ===============  ===============  ===========
+Leaf                               Corner  Sinks    Arrival, base    Arrival, B1      Slew (ps)
+=================================  ======  =======  ===============  ===============  ===========
+clknet_leaf_36_core_clk_root_regs  SS      20, 26   301.1 to 302.9   302.3 to 306.6   24.1, 30.1
+clknet_leaf_36_core_clk_root_regs  FF      20, 26   196.0 to 197.9   196.5 to 200.9   15.3, 20.8
+clknet_3_4__leaf_hclk_root_regs    SS      13, 17   114.7 to 115.8   115.8 to 117.1   16.0, 18.2
+clknet_3_4__leaf_hclk_root_regs    FF      13, 17   68.9 to 70.1     69.5 to 70.9     10.4, 11.9
+=================================  ======  =======  ===============  ===============  ===========
+
+Arrivals are in ps from the clock port. The hclk leaf gains six flops and
+loses two of the removed ones. Rerouting the whole leaf moved its arrivals
+by at most 4.3 ps, and the slews stay far under the 60 ps limit.
