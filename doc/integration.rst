@@ -13,9 +13,11 @@ specification (Hyrrokkin-MC specification) and the interface document
 Views
 -----
 
-Each revision has its own folder of views under the build tree. The base
-revision's are in ``build/hyrrokkin_mc/views/`` and the ECO revision's in
-``build/hyrrokkin_mc_eco/views/``, with the same file names in both.
+Each revision has its own folder of views under the build tree, with the
+same file names in each: ``build/hyrrokkin_mc/views/`` for the base,
+``build/hyrrokkin_mc_eco/views/`` for the ECO revision, and
+``build/hyrrokkin_mc_b/views/`` and ``build/hyrrokkin_mc_b_eco/views/`` for
+revision B at the two clocks.
 
 ==========================  ===========================================================================
 File                        Contents
@@ -70,14 +72,25 @@ LEF is therefore the same for both revisions, while the Liberty, netlist,
 SPEF, SDC and GDS differ. A chip timed at 1.2355 GHz must use the ECO
 revision's views, since the base revision does not meet that period.
 
-========  =================================  =====================  ==================
-Revision  Views                              Core period            Rebuilt by
-========  =================================  =====================  ==================
-base      ``build/hyrrokkin_mc/views/``      841.75 ps, 1.188 GHz   ``make views``
-ECO       ``build/hyrrokkin_mc_eco/views/``  809.39 ps, 1.2355 GHz  ``make eco-views``
-========  =================================  =====================  ==================
+Revision B is the same block with STATUS bits 8 to 10 write-one-to-clear
+and the ID version at 2 (interface document, section "Revision B
+registers"). It is a functional ECO on the base's routed database at each
+clock: twelve flops and their logic are added, six synchronizer flops go,
+and macros, pins, outline, grid and the rest of the clock tree are kept.
+Software tells the revisions apart by the ID register (0x4D430102 in
+release 1.0, 0x4D430202 in revision B), and the ports and their timing are
+the same.
 
-Both targets start from the revision's final database and parasitics. Each
+==========  ====================================  =====================  ================================
+Revision    Views                                 Core period            Rebuilt by
+==========  ====================================  =====================  ================================
+base        ``build/hyrrokkin_mc/views/``         841.75 ps, 1.188 GHz   ``make views``
+ECO         ``build/hyrrokkin_mc_eco/views/``     809.39 ps, 1.2355 GHz  ``make eco-views``
+B           ``build/hyrrokkin_mc_b/views/``       841.75 ps, 1.188 GHz   ``make revision-b-views``
+B at ECO    ``build/hyrrokkin_mc_b_eco/views/``   809.39 ps, 1.2355 GHz  ``make revision-b-eco-views``
+==========  ====================================  =====================  ================================
+
+Every target starts from the revision's final database and parasitics. Each
 corner's model, the abstract with the netlist, and each mode's SDC are
 written in OpenROAD sessions of their own.
 
