@@ -74,3 +74,71 @@ clknet_3_4__leaf_hclk_root_regs    FF      13, 17   68.9 to 70.1     69.5 to 70.
 Arrivals are in ps from the clock port. The hclk leaf gains six flops and
 loses two of the removed ones. Rerouting the whole leaf moved its arrivals
 by at most 4.3 ps, and the slews stay far under the 60 ps limit.
+
+B2: revision B at 1.188 GHz in S15
+----------------------------------
+
+B2 is the round that ``make signoff`` ran in S15 (commit a64efb4, clean
+checkout, empty HOME) on S15's base, after the timing ECO E3 had routed.
+The core flops now sit amid the pending bits.
+
+::
+
+   revision B: core flops join leaf clknet_leaf_86_core_clk_root_regs at u_setup.setup_occ_col_start\[4\]$_DFFE_PP_
+   revision B: hclk flops join leaf clknet_3_4__leaf_hclk_root_regs at u_registers.phase\[7\]$_SDFF_PN1_
+   revision B: 59 cells added (12 flops), 6 flops removed, 7 gates swept
+   revision B: chain changes {scan_in[3]} 6 {scan_in[8]} 0
+   [INFO RSZ-0098] No setup violations found
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO GRT-0009] rerouting 101 nets.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The hold buffer went onto a scan input whose slack was under the round's
+10 ps margin already in the base. The detailed route took 26 minutes at a
+23.1 GB peak, and the round 33 minutes.
+
+================================  ==============  ==============
+Figure                            Base (S15)      B2
+================================  ==============  ==============
+Setup at SS (signoff)             +35.6 ps        +35.6 ps
+Hold at FF (signoff)              +8.6 ps         +8.5 ps
+Hold at SS (signoff)              +14.7 ps        +14.5 ps
+Port skew at SS (limit 42.1 ps)   27.4 ps         27.2 ps
+Clock-pin slew at TT (limit 60)   52.6 ps         52.9 ps
+Power, IR drop VDD / VSS          143.3 mW,       143.3 mW,
+                                  2.00% / 2.09%   2.00% / 2.09%
+Cells added, removed              --              60, 13
+Cells resized, moved              --              0, 0
+Touch (``eco_touch``)             --              73 of 55,475 (0.13%)
+Touch (signoff goal)              --              0.13%
+Hold buffers                      1,521           1,522
+SLVT share                        13.3% (7,207)   13.2% (7,207 of 54,412)
+Scan chains                       979 to 980,     chain 3 at 986,
+                                  hclk 144        hclk 144
+================================  ==============  ==============
+
+``signoff run signoff/hyrrokkin_mc_b.toml`` in S15 gave SIGNOFF PASS with
+29 checks: equiv proved all 8,000 register next states and 98 outputs equal
+to the patched RTL's synthesis, rtl and gatesim passed the revision B bench
+on both netlists from four starts, crossings took the new transfer under its
+two entries, frozen found no change but the 18 excepted flops, and the
+touch goal read 0.13%. The project's own checks passed (``eco_touch``,
+``grid_unchanged`` with 66,633 supply shapes equal, the floorplan check, the
+scan shift through all nine chains and the reset simulation of the patched
+RTL). The control mutants caught 19 of 20 on the patched copy, with
+survivor 92 (see the verification plan, section Mutants).
+
+The changed leaves, from the base's and B2's extraction:
+
+=================================  ======  =======  ===============  ===============  ===========
+Leaf                               Corner  Sinks    Arrival, base    Arrival, B2      Slew (ps)
+=================================  ======  =======  ===============  ===============  ===========
+clknet_leaf_86_core_clk_root_regs  SS      20, 26   303.7 to 304.8   303.7 to 310.9   23.9, 37.1
+clknet_leaf_86_core_clk_root_regs  FF      20, 26   195.1 to 196.3   194.4 to 201.8   14.6, 29.4
+clknet_3_4__leaf_hclk_root_regs    SS      13, 17   114.7 to 115.8   115.9 to 116.9   16.0, 18.2
+clknet_3_4__leaf_hclk_root_regs    FF      13, 17   68.9 to 70.1     69.7 to 70.8     10.4, 11.9
+=================================  ======  =======  ===============  ===============  ===========
+
+The core leaf spreads by 7.2 ps at SS after its new branch, still inside
+the sign-off figures above.

@@ -22,34 +22,42 @@ P3   5afc346  placement     54487  -39.7     -1063.7   --         --        --  
 P4   9d0e862  placement     51755  -17.6     -97.2     --         --        --    12746     p1-p4
 C5   9e222f6  clock tree    51755  -1.8      -1.8      +7.1       --        --    14060     c5-r6
 R6   9e222f6  global route  51755  -30.8     -1135.7   -10.9      0         --    14060     c5-r6
-R6   9e222f6  detail route  51755  --        --        --         0         1550  14060     c5-r6
+R6   9e222f6  detail route  --     --        --        --         0         1550  14060     c5-r6
 C7   27e15b5  clock tree    51755  -1.2      -2.2      -1.1       --        --    --        c7-s10
 C7   f5b8b18  clock tree    51755  +9.1      0         -1.1       --        --    13606     c7-s10
 S8   5849966  clock tree    51755  +9.1      0         -1.1       --        --    13606     c7-s10
 S8   5849966  global route  51755  +14.8     0         +9.6       0         --    13670     c7-s10
-S8   5849966  sign-off      51755  +30.4     0         -9.1       0         0     --        c7-s10
+S8   5849966  sign-off      --     +30.4     0         -9.1       0         0     --        c7-s10
 S10  31d14ba  clock tree    51755  +27.0     0         +4.4       --        --    13639     c7-s10
 S10  31d14ba  global route  51755  +11.9     0         +16.9      0         --    --        c7-s10
-S10  31d14ba  detail route  51755  --        --        --         0         1     --        c7-s10
+S10  31d14ba  detail route  --     --        --        --         0         1     --        c7-s10
 S11  1cb828c  clock tree    51755  +25.9     0         +3.0       --        --    --        s11-s13
 S11  1cb828c  global route  51755  +21.5     0         +19.0      0         --    --        s11-s13
 S12  08b408e  clock tree    51755  +22.6     0         +6.8       --        --    --        s11-s13
 S12  08b408e  global route  51755  +18.8     0         +10.1      0         --    --        s11-s13
-S12  08b408e  post-route    51755  +33.4     0         +1.0       --        0     --        s11-s13
-S12  08b408e  sign-off      51755  +33.4     0         -0.05      0         0     --        s11-s13
+S12  08b408e  post-route    --     +33.4     0         +1.0       --        0     --        s11-s13
+S12  08b408e  sign-off      --     +33.4     0         -0.05      0         0     --        s11-s13
 S13  20cae54  clock tree    51755  +23.3     0         +6.8       --        --    --        s11-s13
 S13  20cae54  global route  51755  +18.7     0         +10.1      0         --    --        s11-s13
-S13  20cae54  post-route    51755  +35.6     0         +8.8       --        0     --        s11-s13
-S13  20cae54  sign-off      51755  +35.6     0         +8.6       0         0     --        s11-s13
-E1   20cae54  ECO sign-off  51755  +7.6      0         +8.6       0         0     --        s11-s13
+S13  20cae54  post-route    55457  +35.6     0         +8.8       --        0     --        s11-s13
+S13  20cae54  sign-off      55457  +35.6     0         +8.6       0         0     --        s11-s13
+E1   20cae54  ECO sign-off  55457  +7.6      0         +8.6       0         0     --        s11-s13
 S14  5c60274  clock tree    51755  +23.3     0         +6.8       --        --    --        s14
 S14  5c60274  global route  51755  +18.7     0         +10.1      0         --    --        s14
-S14  5c60274  post-route    51755  +35.6     0         +8.8       --        0     --        s14
-S14  5c60274  sign-off      51755  +35.6     0         +8.6       0         0     --        s14
-E2   5c60274  ECO sign-off  51755  +7.6      0         +8.6       0         0     --        s14
-S14  5c60274  release       51755  +35.6     0         +8.6       0         0     --        s14
-E2   5c60274  ECO release   51755  +7.6      0         +8.6       0         0     --        s14
+S14  5c60274  post-route    55457  +35.6     0         +8.8       --        0     --        s14
+S14  5c60274  sign-off      55457  +35.6     0         +8.6       0         0     --        s14
+E2   5c60274  ECO sign-off  55457  +7.6      0         +8.6       0         0     --        s14
+S14  5c60274  release       55457  +35.6     0         +8.6       0         0     --        s14
+E2   5c60274  ECO release   55457  +7.6      0         +8.6       0         0     --        s14
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
+
+Cells is the synthesized cell count on rows up to the clock tree and
+global route, and the routed instance count (signoff's placed cells,
+fillers aside) on routed rows. S14 rebuilt S13's base byte for byte and
+S15 repeated every figure of it, and E1 to E3 only resize seven of its
+cells, so their count is S15's. The
+databases of R6, S8, S10 and S12 were not kept, so their routed counts are
+not known.
 
 Area counts cells and macros after synthesis (P4: 7,502 um2 of cells and
 5,244 um2 of macros). P1's report was overwritten before its totals were kept.
