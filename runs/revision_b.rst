@@ -142,3 +142,52 @@ clknet_3_4__leaf_hclk_root_regs    FF      13, 17   68.9 to 70.1     69.7 to 70.
 
 The core leaf spreads by 7.2 ps at SS after its new branch, still inside
 the sign-off figures above.
+
+BE1: revision B at 1.2355 GHz in S15
+------------------------------------
+
+BE1 ran the same edit on S15's base, then ``repair_design`` and round 1 of
+the ECO revision at 809.39 ps (``eco/revision_b_eco.tcl``). The edit placed
+and connected exactly what B2's did. Round 1 then made the same moves as in
+E3:
+
+::
+
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 8 instances: 5 up, 0 up match, 0 down, 3 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+
+================================  ==============  ==============
+Figure                            E3              BE1
+================================  ==============  ==============
+Setup at SS (signoff)             +7.6 ps         +7.6 ps
+Hold at FF / SS (signoff)         +8.6 / +14.7    +8.4 / +14.3
+Port skew at SS (limit 40.5 ps)   27.2 ps         27.3 ps
+Clock-pin slew at TT (limit 60)   52.6 ps         52.8 ps
+Power, IR drop VDD / VSS          147.0 mW,       147.0 mW,
+                                  2.05% / 2.13%   2.05% / 2.13%
+Cells added, removed, resized     0, 0, 7         60, 13, 7
+Touch (``eco_touch``)             7 (0.01%)       80 of 55,475 (0.14%)
+Touch (signoff goal)              0.01%           0.15%
+Hold buffers                      1,521           1,522
+SLVT share                        13.3%           13.2% (7,209 of 54,412)
+================================  ==============  ==============
+
+``signoff run signoff/hyrrokkin_mc_b_eco.toml`` gave SIGNOFF PASS with 29
+checks, and the project's own checks passed. The detailed route took 31
+minutes at a 23.4 GB peak, the round 40. The leaves at 809.39 ps:
+
+=================================  ======  =====  ===============  ==========
+Leaf                               Corner  Sinks  Arrival (ps)     Slew (ps)
+=================================  ======  =====  ===============  ==========
+clknet_leaf_86_core_clk_root_regs  SS      26     303.9 to 311.1   37.1
+clknet_leaf_86_core_clk_root_regs  FF      26     194.6 to 202.0   29.5
+clknet_3_4__leaf_hclk_root_regs    SS      17     115.9 to 116.9   18.2
+clknet_3_4__leaf_hclk_root_regs    FF      17     69.7 to 70.8     11.9
+=================================  ======  =====  ===============  ==========
+
+Not checked: revision B's behaviour during video traffic (the bench checks it
+once a case has finished), and the revision B mutants of the sticky and
+pending bits, which no draw has hit (verification plan, section Revision B).

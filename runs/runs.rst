@@ -12,7 +12,10 @@ S10's DRC figure is the router's count in its 53rd pass, still running.
 S11 was stopped by the kernel for memory in detailed routing. S12's hold
 figure at sign-off is at SS (its only miss); E1 is the ECO revision at
 809.39 ps, timed by signoff on its own routed database, and E2 the same
-round in S14. S14 rebuilt S13's base byte for byte, and E2 E1's ECO.
+round in S14. S14 rebuilt S13's base byte for byte, and E2 E1's ECO. B1 is revision B's first round at
+1.188 GHz, on a base rebuilt in the working build folder; B2 and BE1 are
+revision B at 1.188 GHz and 1.2355 GHz in S15, the release 1.1 run, beside
+the base S15 and the ECO round E3.
 
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 Run  Commit   Stage         Cells  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC   Area um2  Record
@@ -49,6 +52,15 @@ S14  5c60274  sign-off      55457  +35.6     0         +8.6       0         0   
 E2   5c60274  ECO sign-off  55457  +7.6      0         +8.6       0         0     --        s14
 S14  5c60274  release       55457  +35.6     0         +8.6       0         0     --        s14
 E2   5c60274  ECO release   55457  +7.6      0         +8.6       0         0     --        s14
+B1   102d261  sign-off      55504  -24.6     -27.4     +8.5       0         0     --        revision_b
+S15  a64efb4  post-route    55457  +35.6     0         +8.8       --        0     --        s15
+S15  a64efb4  sign-off      55457  +35.6     0         +8.6       0         0     --        s15
+E3   a64efb4  ECO sign-off  55457  +7.6      0         +8.6       0         0     --        s15
+B2   a64efb4  sign-off      55504  +35.6     0         +8.5       0         0     --        revision_b
+BE1  a64efb4  ECO sign-off  55504  +7.6      0         +8.4       0         0     --        revision_b
+S15  a64efb4  release       55457  +35.6     0         +8.6       0         0     --        s15
+E3   a64efb4  ECO release   55457  +7.6      0         +8.6       0         0     --        s15
+B2   a64efb4  release       55504  +35.6     0         +8.5       0         0     --        revision_b
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 Cells is the synthesized cell count on rows up to the clock tree and

@@ -15,6 +15,40 @@ hyrrokkin_mc,setup_slack_ns,0.035605
 hyrrokkin_mc,synth_cells,51737
 hyrrokkin_mc,timed_endpoints,35162
 hyrrokkin_mc,wire_length_um,384312
+hyrrokkin_mc_b,bench_lanes,2
+hyrrokkin_mc_b,bench_pixels_per_clock,2
+hyrrokkin_mc_b,cell_area_um2,7975.42
+hyrrokkin_mc_b,core_area_um2,26552.8
+hyrrokkin_mc_b,die_area_um2,28017.8
+hyrrokkin_mc_b,eco_touched_pct,0.131634
+hyrrokkin_mc_b,excepted_endpoints,370
+hyrrokkin_mc_b,exceptions,16
+hyrrokkin_mc_b,full_rate_share,1
+hyrrokkin_mc_b,hold_slack_ns,0.008465
+hyrrokkin_mc_b,max_delays_ns,0.84175
+hyrrokkin_mc_b,period_ns,0.84175
+hyrrokkin_mc_b,power_mw,143.302
+hyrrokkin_mc_b,setup_slack_ns,0.035605
+hyrrokkin_mc_b,synth_cells,50934
+hyrrokkin_mc_b,timed_endpoints,35186
+hyrrokkin_mc_b,wire_length_um,385329
+hyrrokkin_mc_b_eco,bench_lanes,2
+hyrrokkin_mc_b_eco,bench_pixels_per_clock,2
+hyrrokkin_mc_b_eco,cell_area_um2,7975.54
+hyrrokkin_mc_b_eco,core_area_um2,26552.8
+hyrrokkin_mc_b_eco,die_area_um2,28017.8
+hyrrokkin_mc_b_eco,eco_touched_pct,0.146059
+hyrrokkin_mc_b_eco,excepted_endpoints,370
+hyrrokkin_mc_b_eco,exceptions,16
+hyrrokkin_mc_b_eco,full_rate_share,1
+hyrrokkin_mc_b_eco,hold_slack_ns,0.008371
+hyrrokkin_mc_b_eco,max_delays_ns,0.80939
+hyrrokkin_mc_b_eco,period_ns,0.80939
+hyrrokkin_mc_b_eco,power_mw,147.002
+hyrrokkin_mc_b_eco,setup_slack_ns,0.007564
+hyrrokkin_mc_b_eco,synth_cells,50934
+hyrrokkin_mc_b_eco,timed_endpoints,35186
+hyrrokkin_mc_b_eco,wire_length_um,385327
 hyrrokkin_mc_eco,bench_lanes,2
 hyrrokkin_mc_eco,bench_pixels_per_clock,2
 hyrrokkin_mc_eco,cell_area_um2,7969.6

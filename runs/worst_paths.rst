@@ -98,18 +98,37 @@ pin with its zero minimum input delay and a one-cell register transfer in
 the position stepping. Every one is later-clock capture (10 to 35 ps of
 skew) against very little data delay.
 
-ECO revision at 1.2355 GHz
---------------------------
+Other revisions in S15
+----------------------
 
-Not run. The ECO revision was not built in ``build/hyrrokkin_mc_eco``: its
-round stopped while the post-route stage waited for memory, and no final
-database was written, so it has no table here. It is timed with the command
-above and ``PATHS_SDC=eco/hyrrokkin_mc_func.sdc PATHS_PERIOD=809.39``. As a
-stand-in, the base database was timed at 809.39 ps. Its worst setup path is
-path 1 above at +4.2 ps (the flow's own figure for the base at that period),
-and the ten worst are all F1, F2 and blend paths. Round E2 resized seven
-cells and reached +7.6 ps. Hold does not depend on the period
-and is the same +8.6 ps in signoff's figures for both revisions.
+The other three revisions were timed the same way from S15's final
+databases (commit a64efb4): the ECO revision (round E3) and revision B at
+1.2355 GHz (round BE1) at 809.39 ps with ``eco/hyrrokkin_mc_func.sdc``, and
+revision B at 1.188 GHz (round B2) at 841.75 ps. The worst setup paths at SS
+(slack, depth, cell and wire delay in ps):
+
+========  ===================================  =================================================
+Revision  Five worst setup paths               Families
+========  ===================================  =================================================
+E3        7.6, 10.4, 10.4, 11.6, 12.3          F2 filter (1, 2, 4), blend B1 (3), F1 filter (5);
+                                               depth 13 to 23, wire 3 to 9% of the data delay
+B2        35.6, 37.6, 39.4, 40.0, 41.7         the base's paths 1 to 5 in the same order, with
+                                               their figures within 0.2 ps
+BE1       7.6, 10.4, 10.4, 12.3, 13.2          E3's paths, within 0.2 ps; the fifth is another
+                                               F1 path
+========  ===================================  =================================================
+
+At 809.39 ps the worst path is F2 filter arithmetic
+(``g_reference[0].g_lane[0].u_filter.fraction_y_f1[3]`` to ``value[26]``, 23
+cells, 692.4 ps of cell and 29.3 ps of wire delay, -17.0 ps of skew), which
+round 1 sized from +4.2 to +7.6 ps. No revision B path is among the worst:
+the event transfer's launch loop, the only new core path of any length, has
+over 200 ps of slack.
+
+Hold at FF is the base's on every revision: 8.6 ps (E3), 8.5 ps (B2) and
+8.4 ps (BE1) on ``scan_in[5]`` to ``u_setup.st1_c[19]/SI``, followed by the
+same position-stepping, fill-pin and scan-input paths at 10.0 to 10.2 ps.
+B2 and BE1 lose 0.1 to 0.2 ps there in the clock arrivals at both ends.
 
 What limits a faster speed grade
 --------------------------------
