@@ -347,9 +347,10 @@ the model figure of a row alike. The groups are the SDC's interfaces:
 
 The figures below are those of the base revision at 841.75 ps, from a
 rebuild of release 1.0's flow, constraints and RTL (5c60274), compared at
-checkout 464d9f7, where those files are unchanged. The ECO revision's models
-have not been compared yet, because no ECO database of that checkout was
-built.
+checkout 464d9f7, where those files are unchanged. In the release 1.1 run
+S15 (a64efb4) the stage compared all four revisions, and every group's
+model-minus-flat difference, ``reset`` aside, stayed within -21.9 to +38.0
+ps on each of them, the base's range below.
 
 Worst slack in ps, with budgets counted from the clock port edge:
 

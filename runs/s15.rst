@@ -22,7 +22,7 @@ Time line
 ==============================  ==========  ======================================
 Step                            Minutes     Ends
 ==============================  ==========  ======================================
-Base: synthesis to placement    11          ``synth``, ``floorplan``, ``place``
+Base: synthesis to placement    8           ``synth``, ``floorplan``, ``place``
 Base: clock tree, route         38          0 router violations
 Base: post-route stage, final   34          02:04
 E3 round (with its final)       33          02:40

@@ -6,128 +6,180 @@ interpolation of the four corner vectors of a control grid, filters the
 previous and next reference frames at the warped positions, and blends them
 into the interpolated frame at two pixels per clock. It is implemented flat in
 ASAP7 with 18 SRAM macros, for 1.188 GHz on the base revision and 1.2355 GHz
-after a timing ECO.
+after a timing ECO. Revision B, a functional ECO on both, makes the core
+flags in STATUS write-one-to-clear.
 
-![Routed layout of run S14](doc/images/layout.png)
+![Routed layout of run S15](doc/images/layout.png)
 
 Routed layout of the base revision, drawn by `flow/image.py` from its DEF
-(run S13; S14 rebuilt it byte for byte): wires on M3 to M7, cell outlines
+(run S13; S14 rebuilt it byte for byte and S15 repeated its figures): wires on M3 to M7, cell outlines
 behind them. The two reference windows (eight 128 x 64 register files each,
 mirrored in pairs) sit above their fill pins on the south edge, the vector
 buffer centre-east, and the logic above.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit 5c60274.** One `make signoff` from a clean checkout
-of that commit (run S14, 125 minutes, exit status 0) built both revisions,
-ran the project's own checks on each, signed both off, and wrote the
-hand-off views of both. The commits after it add records and documents only;
-no input of the build changed.
+**Release 1.1 is commit a64efb4.** One `make signoff` from a clean checkout
+of that commit (run S15, 222 minutes, every pipeline ending without a
+failure) rebuilt the base, ran the timing ECO and both revision B rounds on
+its routed database, ran the project's own checks on each of the four
+revisions, signed all four off and wrote their hand-off views. The commits
+after it add records, documents and the CI entry's install of `patch` and
+`rsync`; no input of the build changed. Release 1.0 (5c60274, run S14) is
+the base and ECO revisions alone, and S15 repeated every figure of both.
 
-| Revision | Core clock | `make signoff` (S14) | `signoff run --release` |
-|---|---|---|---|
-| base | 1.188 GHz (841.75 ps) | SIGNOFF PASS, 28 checks, nothing open | SIGNOFF PASS, 29 checks |
-| ECO (round E2) | 1.2355 GHz (809.39 ps) | SIGNOFF PASS, 29 checks, frozen table included | SIGNOFF PASS, 30 checks |
+| Revision | Core clock | Start | `make signoff` (S15) | `signoff run --release` |
+|---|---|---|---|---|
+| base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| ECO (round E3) | 1.2355 GHz (809.39 ps) | base, timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| B (round B2) | 1.188 GHz (841.75 ps) | base, functional round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| B at ECO (round BE1) | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | @@RELBECO@@ |
 
-**Signed off:** both revisions, by the machine's `signoff` command, with an
-empty pending list. **Open:** nothing in the sign-off. The items noticed and
-left as they are (none of them fails a check) are listed under Known
-limitations below.
+**Signed off:** all four revisions, by the machine's `signoff` command, with
+an empty pending list. **Open:** nothing in the sign-off. What was noticed
+and left as it is (none of it fails a check) is listed under Known
+limitations.
 
 ## Targets
 
-Figures are from run S14 on commit 5c60274 (base) and its ECO round E2;
-S13 (20cae54) and E1 gave the same figures from byte-identical databases.
+Figures are from S15 on commit a64efb4, signoff's own unless the last
+column names a script.
 
-| Target | Specified | Base, 1.188 GHz | ECO, 1.2355 GHz | Measured by |
-|---|---|---|---|---|
-| Setup | met at SS with 5% OCV and 3% uncertainty | +35.6 ps | +7.6 ps | signoff slack |
-| Hold | met at every corner | +8.6 ps at FF, +14.7 ps at SS | +8.6 ps at FF, +14.7 ps at SS | signoff slack |
-| Port skew | at most 5% of the period | 27.4 ps (limit 42.1) | 27.2 ps (limit 40.5) | signoff clocks |
-| Clock-pin slew | at most 60 ps at TT | 52.6 ps | 52.6 ps | signoff clocks |
-| Static IR drop | at most 3% per rail | 2.00% VDD, 2.09% VSS | 2.05% VDD, 2.13% VSS | signoff ir |
-| Power | measured for the grid | 143.3 mW (macros 114.2) | 147.0 mW (macros 116.8) | signoff power, workload at the period |
-| ECO touch | at most 4% of instances | -- | 7 of 55,475 (0.01%): 3 Vt swaps, 3 size-ups, 1 both | `scripts/eco_touch.tcl` |
-| Frozen | pins, order, outline, logic, clock tree, grid | -- | 0 changes; 66,633 supply shapes equal | signoff frozen, `scripts/grid_unchanged.tcl` |
-| SLVT share | at most 25% | 13.3% (7,207 of 54,365) | 13.3% (7,209 of 54,365) | `scripts/check_floorplan.tcl` |
-| Full-rate share | at least 0.99 | 1.00 (2.0 pixels per clock, 2 lanes) | same RTL | signoff bench |
-| Size | about 50,000 cells | 48,581 logic cells (51,737 with buffers and ties), 7,978 flops | same netlist logic | signoff size |
-| Macros | 16 + 2 | 16 fakeregfile_128x64, 2 fakeram7_256x34 | same | signoff macros |
-| Outline | die at most 28,050 um2, about 1.6:1, long edge south | die 210.06 x 133.38 um (28,018 um2), core 1.59:1 | same | signoff placement |
-| Utilization | 48% at the start | 50.3% routed | 50.3% | signoff |
-| Signal layers | M1 to M7 | M2 to M7 signals, M4 to M7 clocks | same | signoff routing |
-| DRC, LVS | clean | 0 router violations, drc and lvs pass | same | signoff drc, lvs, routing |
-| Scan | every chain shifts | 9 chains, 1,809 bits | 9 chains, 1,809 bits | `scripts/scan_shift.sh` |
-| Hold buffers | well under 3,900 (S8) | 1,521 (214 on shift paths) | same | `scripts/hold_buffers.tcl` |
-| Coverage | 90% lines and branches | 100% and 100%, one exclusion with its reason | same RTL | signoff coverage |
-| Mutants | 85% and 70% | 30 of 30, 20 of 20 | same RTL | signoff mutants |
+| Target | Specified | Base | ECO | B | B at ECO | Measured by |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 3% uncertainty | met | +35.6 ps | +7.6 ps | +35.6 ps | +7.6 ps | slack |
+| Hold, 8 ps uncertainty | met at FF and SS | +8.6 / +14.7 ps | +8.6 / +14.7 ps | +8.5 / +14.5 ps | +8.4 / +14.3 ps | slack |
+| Port skew | at most 5% of the period | 27.4 ps (42.1) | 27.2 ps (40.5) | 27.2 ps (42.1) | 27.3 ps (40.5) | clocks |
+| Clock-pin slew at TT | at most 60 ps | 52.6 ps | 52.6 ps | 52.9 ps | 52.8 ps | clocks |
+| Static IR drop, VDD / VSS | at most 3% per rail | 2.00 / 2.09% | 2.05 / 2.13% | 2.00 / 2.09% | 2.05 / 2.13% | ir |
+| ECO touch | at most 4% of instances | -- | 7 (0.01%) | 73 (0.13%) | 80 (0.14%) | `scripts/eco_touch.tcl` |
+| Frozen macros, pins, outline, grid, tree | unchanged | -- | 0 changes | 0 changes but the 18 added and removed flops | same as B | frozen, `scripts/grid_unchanged.tcl` |
+| SLVT share | at most 25% | 13.3% | 13.3% | 13.2% | 13.2% | `scripts/check_floorplan.tcl` |
+| Full-rate share | at least 0.99 | 1.00 | 1.00 | 1.00 | 1.00 | bench |
+| Size | about 50,000 cells | 48,581 logic cells | same netlist | 47,830 (patched RTL) | same netlist | size |
+| Macros | 16 + 2 | 16 fakeregfile_128x64, 2 fakeram7_256x34 | same | same | same | macros |
+| Outline | die at most 28,050 um2, about 1.6:1, long edge south | 210.06 x 133.38 um (28,018 um2), core 1.59:1 | same | same | same | placement, goals |
+| Signal layers | M1 to M7 | M2 to M7 signals, M4 to M7 clocks | same | same | same | routing |
+| DRC, LVS | clean | 0 router violations, drc and lvs pass | same | same | same | drc, lvs, routing |
 
-signoff's drc draws its own sample of windows (62 of the die's 308). The
-memories have typical-only Liberty views, so every figure that depends on
-them is an estimate (see the integration notes, section "SRAM views").
+ECO touch counts instances against the base's 55,475 (fillers and taps
+aside). The revision B rounds add 60 cells (12 flops, 47 gates and one hold
+buffer) and remove 13 (6 flops and the 7 gates that only fed them); BE1 also
+resizes round 1's seven cells. signoff's own touch goal reads 0.13% and
+0.15%. signoff's drc draws its own sample of windows (62 of the die's 308).
+The memories have typical-only Liberty views, so every figure that depends
+on them is an estimate (see the integration notes, section "SRAM views").
+
+## Other figures
+
+These are the project's own aims and the sign-off bars, not targets of the
+specification.
+
+| Figure | Base | ECO | B | B at ECO | Measured by |
+|---|---|---|---|---|---|
+| Power (workload at the period) | 143.3 mW (macros 114.2) | 147.0 mW (116.8) | 143.3 mW (114.2) | 147.0 mW (116.8) | signoff power |
+| Routed instances | 55,457 | 55,457 | 55,504 | 55,504 | signoff placement |
+| Utilization | 50.3% | 50.3% | 50.4% | 50.4% | signoff placement |
+| Hold buffers (S8 had about 3,900) | 1,521 | 1,521 | 1,522 | 1,522 | `scripts/hold_buffers.tcl` |
+| Scan shift | 9 chains, 1,809 bits | same | chain 3 at 986 flops | same as B | `scripts/scan_shift.sh` |
+| Coverage (bar 90%) | 100% lines and branches | same RTL | 100% and 100% | same RTL | signoff coverage |
+| Mutants (bars 85% and 70%) | 30 of 30, 20 of 20 | same RTL | 30 of 30, 19 of 20 | same RTL | signoff mutants |
+| Worst setup path family | F1 filter | F2 filter | F1 filter | F2 filter | `scripts/worst_paths.tcl` |
+
+Control mutant 92 (the reset of `row_last[0]` held off) cannot change any
+output: the row length it keeps is always written again before a check
+reads it (the verification plan, section Mutants). signoff proved it
+equivalent on the base in S15, so the control draw reads 20 of 20; its
+proof on the patched copy stops undecided, so it stays a survivor there
+(19 of 20), as it did on the base in a run on a slower machine of the same
+kind. Revision B's new logic was not in the default mutant draw; five
+seeded draws hit nine mutants of the event transfer and caught all nine.
 
 ## Hand-off views
 
-`make views` and `make eco-views` write each revision's views from its own
-final database: LEF abstract (signal pins on M4 and M5, supply pins on M9,
-obstructions), Liberty at SS, TT and FF (one OpenROAD session a corner, from
-the functional SDC without input drivers), the routed netlist, SPEF under
-each corner's name (the kit has one extraction model), the SDC of both modes
-and the GDS, in `build/hyrrokkin_mc/views/` and
-`build/hyrrokkin_mc_eco/views/`. The LEF is the same for both revisions; a
-chip timed at 1.2355 GHz uses the ECO revision's other views.
-`doc/integration.rst` gives pins, clocks, resets, port budgets, supplies
-and rebuilding.
+`make views`, `make eco-views`, `make revision-b-views` and
+`make revision-b-eco-views` write each revision's views from its own final
+database into `build/<revision>/views/`: LEF abstract (signal pins on M4 and
+M5, supply pins on M9, obstructions), Liberty at SS, TT and FF (one OpenROAD
+session a corner, from the functional SDC without input drivers, with the
+die's area), the routed netlist, SPEF under each corner's name (the kit has
+one extraction model), the SDC of both modes and the GDS. The stage reads
+each Liberty back in a fresh session and fails on any reader warning or a
+statement without its semicolon, and times each model against the flat
+block at its corner (`model_compare/model_compare.txt`). The four
+revisions have the same pins. `doc/integration.rst` gives pins, clocks,
+resets, port budgets, supplies, the model comparison and rebuilding.
 
 ## Known limitations
 
 - `pix_ready` paths into the output FIFO bind both setup and hold; at a
   30 ps setup margin their hold could not be met in run S8. Both pass with
-  margin in S14.
-- A full-chip `drt::check_drc` on S8's routed base reported 596 items where
-  the router reported 0; signoff's routing and drc checks pass on S14. It
-  was not run on S14.
-- `write_timing_model` writes the Liberty `area` attribute without its
-  semicolon, and the tied-low `ahb_hrdata` bits have no arc in the models.
+  margin in S15.
+- The router's full-chip check on the 1.0 base gave 625 markers. 618 are
+  artifacts of the check, and 7 are 1 nm wire-end overlaps on adjacent M4
+  and M5 tracks that the kit's deck reports under M4.S.5 and M5.S.5, a class
+  that stock ASAP7 blocks also carry and that signoff's drc accepts. They
+  are not fixed in 1.1, since the released flow is kept as it is
+  (`runs/drt_check.rst`).
+- The Liberty models leave out the block's 5% derates, so they are 6 to
+  35 ps optimistic on inputs and output hold; each output has one
+  clock-to-output table for setup and hold (integration notes, section
+  "Models against the flat block"). The tied-low `ahb_hrdata` bits have no
+  arc.
 - The shift SDC's reference registers are chosen at SS.
-- The ECO round's setup margin (10 ps) is not reached on the flow's own
-  extraction (+7.6 ps), so repair_timing warns (RSZ-0062); signoff's slack
-  equals that figure.
+- Round 1's setup margin (10 ps) is not reached on the flow's own
+  extraction (+7.6 ps), so repair_timing warns (RSZ-0062) in E3 and BE1;
+  signoff's slack equals that figure.
+- The post-route stage routes every net whose pins changed again, so each
+  revision B round reroutes the two leaf nets that gain flops; the core
+  leaf's arrivals spread by 7.2 ps at SS (`runs/revision_b.rst`).
+- The revision B bench checks the event transfer once a case has finished,
+  not during video traffic, and no mutant draw has hit the sticky bits in
+  `mc_ahb_regs` or the pending bits; fold-over mutants in quad setup survive
+  four of five seeded draws (verification plan).
 
-## RTL freeze
+## RTL freeze and revision B
 
-The RTL is frozen, unchanged since 9d0e862. The synthesized netlist has 7,502 um2
-of cells (scan flops included) and 5,244 um2 of macros, 12,746 um2 in all,
-so at 48% utilization the core is 205.74 x 129.06 um (26,553 um2, 1.59:1,
-long edge south) and the die 210.06 x 133.38 um. Later RTL changes need a
-reason from a report, a review or a failing test.
+The RTL of release 1.0 is frozen, unchanged since 9d0e862. The synthesized
+netlist has 7,502 um2 of cells (scan flops included) and 5,244 um2 of macros,
+12,746 um2 in all, so at 48% utilization the core is 205.74 x 129.06 um
+(26,553 um2, 1.59:1, long edge south) and the die 210.06 x 133.38 um.
+Revision B changes the RTL and testbench by patches (`eco/revision_b_rtl.patch`,
+`eco/revision_b_tb.patch`) that `scripts/revision_copy.sh` applies to a copy
+in `build/hyrrokkin_mc_b/src`, whose own synthesis is the reference for the
+revision's equivalence check. `eco/revision_b.tcl` makes the same change on
+the routed base by query.
 
 ## Sign-off
 
-S14's `signoff run` on the base ended in SIGNOFF PASS: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+In S15, `signoff run` ended in SIGNOFF PASS on each revision: lock, design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions and goals. On the
-ECO revision the same checks and frozen passed. The `--release` runs add
-the record check against `runs/signoff.csv` and passed on both. The
-project's own checks passed on both routed revisions: the floorplan check
-(utilization, SLVT share, pins, keep-outs, chains and layers) and the shift
-through all nine chains of the routed netlist (1,809 bits); on the base the
-four-state reset simulation, and on the ECO revision `eco_touch` and
-`grid_unchanged`. Each of the project's own checks has been seen failing on
-a bad input (records in `runs/`).
+slack, clocks, electrical, sdc, constrained, exceptions and goals, and
+frozen on the three rounds. The `--release` runs add the record check
+against `runs/signoff.csv`. For revision B, equiv proved all 8,000 register
+next states and 98 outputs of each round equal to the patched RTL's
+synthesis, and rtl and gatesim ran the revision B bench on the netlists.
+The project's own checks passed on all four: the floorplan check
+(utilization, SLVT share, pins, keep-outs, chains and layers), hold
+buffers, and the shift through every chain of the routed netlist; on the
+base and revision B the four-state reset simulation, and on the rounds
+`eco_touch` and `grid_unchanged`. Each of the project's own checks has been
+seen failing on a bad input (records in `runs/`).
 
-The grid and the clock-tree structure are frozen for the ECO revision (see
-the specification's Clock trees and Power sections). `signoff/pending` is
-empty. The release run is recorded in `runs/s14.rst`, the closure in
-`runs/s11-s13.rst`, and the runs table is `runs/runs.rst`.
+The grid and the clock-tree structure are frozen for the rounds (see the
+specification's Clock trees and Power sections). `signoff/pending` is empty.
+The release run is recorded in `runs/s15.rst`, revision B's rounds in
+`runs/revision_b.rst`, the worst paths in `runs/worst_paths.rst`, and the
+runs table is `runs/runs.rst`.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
-Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make
-and Python 3 with its standard library. The ASAP7 platform is read from
-`$FLOW_HOME/platforms/asap7`; no kit file is copied into the repository.
+Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make,
+patch, rsync and Python 3 with its standard library. The ASAP7 platform is
+read from `$FLOW_HOME/platforms/asap7`; no kit file is copied into the
+repository.
 
 ## Test command
 
@@ -137,37 +189,38 @@ and Python 3 with its standard library. The ASAP7 platform is read from
 
 It runs `make ci`: the reference model's tests and a check that the committed
 cases equal the generator's output, synthesis, floorplan and placement with
-the floorplan check, `signoff run --early` on the placed database, and
-`signoff run --only lock,design,bench,coverage,mutants`, the four-state reset
-simulation and the scan shift through every chain of the placed netlist
-(`scripts/`). It takes about 17 minutes on four threads.
+the floorplan check, `signoff run --early` on the placed database,
+`signoff run --only lock,design,bench,coverage,mutants` on the base, the
+four-state reset simulation and the scan shift through every chain of the
+placed netlist (`scripts/`), and `signoff run --only
+design,bench,coverage,mutants` on revision B's patched copy. A clean-clone
+run took 18 minutes on four threads.
 
 `make signoff` runs the whole flow to GDS on eight threads (synthesis,
 floorplan, placement, clock tree, routing, the post-route ECO stage, final
-views), the floorplan, SLVT and scan checks, the scan shift through every
-chain of the routed netlist and the four-state reset simulation, and then
-`signoff run` in both modes at both corners. It then builds the ECO revision
-from the base's final database (`eco/round1.tcl` through the post-route
-stage), runs its own checks and its `signoff run`, and writes the hand-off
-views of both revisions (`make views`, `make eco-views`). Every stage is
-keyed on the content of its inputs, so a kept build folder reuses what has
-not changed. From a clean checkout S14 took 125 minutes: 66 of base flow,
-10 of base sign-off, 31 for the ECO round with its final stage and checks,
-10 of ECO sign-off and 6 for the views of both revisions.
+views), then one pipeline for each revision in a single make: the base's own
+checks, `signoff run` and views; the timing round (`eco/round1.tcl` through
+the post-route stage) with its checks, sign-off and views; and the two
+revision B rounds (`eco/revision_b_base.tcl`, `eco/revision_b_eco.tcl`)
+likewise. The rounds take turns, because each detailed route takes 21 to
+23 GB. Every stage is keyed on the content of its inputs, so a kept build
+folder reuses what has not changed. From a clean checkout S15 took 222
+minutes: 80 of base flow, 33, 33 and 40 for the three rounds, and 36 for the
+last revision's checks, sign-off and views.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, verification plan |
-| `rtl/` | SystemVerilog RTL, one module per file, top `hyrrokkin_mc` |
+| `doc/` | specification, interface, design review, verification plan, integration notes |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `hyrrokkin_mc` |
 | `models/` | simulation models of the two macros and of the clock gate |
 | `model/` | bit-exact Python reference model, its tests and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD flow, block floorplan, pin order, power grid and clock tree |
-| `scripts/` | floorplan, scan shift and reset checks, ECO touch and grid checks, hold-buffer report, stage keys |
-| `eco/` | ECO rounds and the ECO revision's functional SDC |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `scripts/` | floorplan, scan shift and reset checks, ECO touch and grid checks, hold-buffer, leaf and worst-path reports, Liberty read-back and model comparison, revision copy, stage keys |
+| `eco/` | timing ECO round, revision B's patches, edit scripts and make rules, the ECO revision's functional SDC |
+| `signoff/` | sign-off configurations of the four revisions, the limits and the pending list |
 | `runs/` | runs table, run records and the recorded sign-off figures |
