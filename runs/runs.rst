@@ -61,6 +61,7 @@ BE1  a64efb4  ECO sign-off  55504  +7.6      0         +8.4       0         0   
 S15  a64efb4  release       55457  +35.6     0         +8.6       0         0     --        s15
 E3   a64efb4  ECO release   55457  +7.6      0         +8.6       0         0     --        s15
 B2   a64efb4  release       55504  +35.6     0         +8.5       0         0     --        revision_b
+BE1  a64efb4  ECO release   55504  +7.6      0         +8.4       0         0     --        revision_b
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 Cells is the synthesized cell count on rows up to the clock tree and

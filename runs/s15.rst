@@ -43,7 +43,7 @@ Revision     Period       ``make signoff`` (S15)                     ``signoff r
 base         841.75 ps    SIGNOFF PASS, 28 checks                    SIGNOFF PASS, 29 checks
 ECO (E3)     809.39 ps    SIGNOFF PASS, 29 checks                    SIGNOFF PASS, 30 checks
 B (B2)       841.75 ps    SIGNOFF PASS, 29 checks                    SIGNOFF PASS, 30 checks
-B at ECO     809.39 ps    SIGNOFF PASS, 29 checks                                   @@RELBECO@@
+B at ECO     809.39 ps    SIGNOFF PASS, 29 checks                                   SIGNOFF PASS, 30 checks
 (BE1)
 ===========  ===========  =========================================  ======================
 

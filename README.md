@@ -33,7 +33,7 @@ the base and ECO revisions alone, and S15 repeated every figure of both.
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | ECO (round E3) | 1.2355 GHz (809.39 ps) | base, timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | B (round B2) | 1.188 GHz (841.75 ps) | base, functional round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B at ECO (round BE1) | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | @@RELBECO@@ |
+| B at ECO (round BE1) | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 **Signed off:** all four revisions, by the machine's `signoff` command, with
 an empty pending list. **Open:** nothing in the sign-off. What was noticed
