@@ -193,8 +193,8 @@ the floorplan check, `signoff run --early` on the placed database,
 `signoff run --only lock,design,bench,coverage,mutants` on the base, the
 four-state reset simulation and the scan shift through every chain of the
 placed netlist (`scripts/`), and `signoff run --only
-design,bench,coverage,mutants` on revision B's patched copy. A clean-clone
-run took 18 minutes on four threads.
+design,bench,coverage,mutants` on revision B's patched copy. Clean-clone runs of 20cca6c and 82b41eb took 18 and
+20.5 minutes on four threads.
 
 `make signoff` runs the whole flow to GDS on eight threads (synthesis,
 floorplan, placement, clock tree, routing, the post-route ECO stage, final
