@@ -1,7 +1,4 @@
-# Revision B: STATUS bits 8 to 10 as write-one-to-clear bits, a functional
-# ECO on the base's routed database at both clocks. The RTL and testbench
-# changes are patches applied to a copy of the sources, which the two
-# rounds share with their own synthesis as the reference for equivalence.
+# Revision B on the routed base
 
 REVB_DIR := build/$(DESIGN)_b
 REVB_SRC := $(REVB_DIR)/src
@@ -16,7 +13,8 @@ REVB_EDITS := eco/revision_b.tcl
 revision-b-source:
 	scripts/revision_copy.sh $(REVB_SRC) $(REVB_PATCHES)
 
-# Synthesis of the patched RTL
+# Synthesis of the patched RTL, which both rounds share as the reference
+# for equivalence
 revision-b-synth: $(REVB_DIR)/synth.v
 
 $(REVB_KEYS)/synth.key: FORCE

@@ -1,12 +1,4 @@
-# Revision B: STATUS bits 8 to 10 as write-one-to-clear bits in hclk, fed by
-# a four-phase event transfer from the core, and ID version 2. Sourced by
-# flow/post_route.tcl as ECO_EDITS on the base's routed database, or by
-# eco/revision_b_eco.tcl ahead of the timing round at 1.2355 GHz.
-#
-# Every flop of the netlist is a scan flop with only QN, so each new register
-# gets an inverter for its true output, as synthesis gives it. The three old
-# flag registers stay as the pending bits, and the status synchronizer bits
-# of the flags go.
+# Revision B edit on the routed base
 
 set block [ord::get_db_block]
 set eco_cells {}
@@ -182,7 +174,8 @@ proc gate {master name location inputs} {
 }
 
 # A scan flop on the anchor's leaf and scan enable, stitched into the chain
-# just ahead of the anchor
+# just ahead of the anchor. The scan flops have only QN, so a register that
+# needs its true output gets an inverter, as synthesis does it.
 set chain_changes {}
 proc new_flop {name anchor d qn} {
     global chain_changes

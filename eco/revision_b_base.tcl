@@ -1,7 +1,7 @@
-# Revision B at 1.188 GHz (841.75 ps), sourced by flow/post_route.tcl as
-# ECO_EDITS on the base's routed database. The constraints are the base's,
-# read by the post-route stage.
+# Revision B at 1.188 GHz
 source eco/revision_b.tcl
+
+# Base constraints, as read by the post-route stage
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,5 +1,4 @@
-# ECO round 1 at 1.2355 GHz (809.39 ps), sourced by flow/post_route.tcl as ECO_EDITS.
-# Setup and hold are repaired on data paths only, and the clock tree is held as built, leaf buffers included.
+# ECO round 1 at 1.2355 GHz
 
 # ECO period
 set ::env(CORE_PERIOD) 809.39
@@ -7,7 +6,7 @@ read_sdc eco/hyrrokkin_mc_func.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Clock tree held
+# Clock tree held as built, leaf buffers included
 set held {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {

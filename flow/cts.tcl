@@ -1,4 +1,4 @@
-# Clock tree stage: tree with the macros on the register tree, then repair at both corners
+# Clock tree stage
 source $::env(BLOCK_CONFIG)
 source $block_dir/cts.tcl
 source flow/scan.tcl

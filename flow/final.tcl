@@ -1,4 +1,4 @@
-# Final stage: database, DEF and netlist, then timing on extracted parasitics
+# Final stage
 source $::env(BLOCK_CONFIG)
 source $block_dir/cts.tcl
 set out $::env(BUILD_DIR)

@@ -1,4 +1,4 @@
-# Floorplan stage: netlist, scan flops, outline, macros, pins, taps, grid
+# Floorplan stage
 source flow/load.tcl
 source flow/scan.tcl
 source flow/queries.tcl

@@ -1,6 +1,4 @@
-# Layout picture from a DEF: cell and macro outlines, placement blockages and
-# pins, and with wires=1 the wires on M3 to M7 (M2 would hide everything
-# under its rails)
+# Layout picture from a DEF
 import klayout.db as db
 import klayout.lay as lay
 
@@ -24,6 +22,8 @@ drawn = [
     ("M5.PIN", 0xd02020, 0xd02020, 0),
     ("M4.PIN", 0xd02020, 0xd02020, 0),
 ]
+
+# Wires start at M3, because M2 would hide everything under its rails
 if globals().get("wires", "0") == "1":
     drawn = drawn[:2] + [
         ("M3", 0x6080c0, 0x6080c0, 2),

@@ -1,4 +1,4 @@
-# Placement stage: port buffers, global placement, scan chains, repair, legalization
+# Placement stage
 source flow/load.tcl
 source flow/scan.tcl
 read_db $out/floorplan.odb

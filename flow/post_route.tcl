@@ -1,4 +1,4 @@
-# Post-route ECO: repair on extracted parasitics and an incremental route
+# Post-route stage
 source $::env(BLOCK_CONFIG)
 source $block_dir/cts.tcl
 set out $::env(BUILD_DIR)

@@ -1,4 +1,4 @@
-# Routing stage: global route, antenna check, detailed route, fill
+# Routing stage
 source $::env(BLOCK_CONFIG)
 source $block_dir/cts.tcl
 set out $::env(BUILD_DIR)

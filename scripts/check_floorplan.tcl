@@ -1,4 +1,4 @@
-# Floorplan and scan targets of Hyrrokkin-MC on a floorplan or placed database
+# Floorplan and scan target check
 source flow/hyrrokkin_mc/config.tcl
 source flow/queries.tcl
 source flow/scan.tcl

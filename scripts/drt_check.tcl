@@ -1,4 +1,4 @@
-# Detailed router's own DRC over a routed database, by rule, layer and place
+# Router DRC by rule, layer and place
 proc from_env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)

@@ -1,4 +1,4 @@
-# Instances that an ECO database touches against its base, within the specification's ECO touch limit
+# ECO touch count against the base
 proc from_env {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)

@@ -1,5 +1,4 @@
-# Hold buffers of a database by the kind of pin that they delay: scan inputs
-# (shift paths), flop data pins, macro inputs and the rest
+# Hold buffers by the kind of pin they delay
 read_db $::env(ODB)
 set block [ord::get_db_block]
 

@@ -1,4 +1,4 @@
-# Clock arrival and slew at the sinks of chosen leaf nets, one corner a session
+# Clock arrival and slew at chosen leaf nets
 source $::env(BLOCK_CONFIG)
 set_thread_count $threads
 

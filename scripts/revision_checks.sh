@@ -1,18 +1,15 @@
 #!/bin/bash
 # Own checks of a revision B round
-# Usage: scripts/revision_checks.sh ROUND_FOLDER BASE_FOLDER DESIGN_JSON
-# Touch and grid against the base, the floorplan check with the SLVT share,
-# hold buffers, the scan shift through every chain of the round's netlist and
-# the four-state reset simulation of the patched RTL. A failing check does
-# not stop the others.
 set -uo pipefail
 
+# revision_checks.sh ROUND_FOLDER BASE_FOLDER DESIGN_JSON
 round=$1
 base=$2
 design=$3
 openroad="openroad -exit -no_init -threads 4"
 failed=""
 
+# A failing check is noted and the others still run
 BASE_ODB=$base/final.odb ECO_ODB=$round/final.odb $openroad scripts/eco_touch.tcl 2>&1 \
     | tee $round/eco_touch.log || failed="$failed eco_touch"
 BASE_ODB=$base/final.odb ECO_ODB=$round/final.odb $openroad scripts/grid_unchanged.tcl 2>&1 \

@@ -1,11 +1,8 @@
 #!/bin/bash
 # Patched copy of the sources for a revision
-# Usage: scripts/revision_copy.sh FOLDER PATCH...
-# rtl/, tb/ and design.json are copied into FOLDER and patched there, and the
-# copy's design.json names the copy's files. Files are only rewritten when
-# their content changes.
 set -euo pipefail
 
+# revision_copy.sh FOLDER PATCH...
 out=$1
 shift
 work=$(mktemp -d)
@@ -17,6 +14,7 @@ for patch in "$@"; do
         || { echo "revision_copy: $patch does not apply"; exit 1; }
 done
 
+# The copy's design.json names the copy's files
 python3 - $work/design.json $out <<'PY'
 import json, sys
 path, out = sys.argv[1], sys.argv[2]
@@ -28,5 +26,6 @@ json.dump(design, open(path, "w"), indent=2)
 open(path, "a").write("\n")
 PY
 
+# Checksum sync, so only files whose content changed get new dates
 mkdir -p $out
 rsync -rc --delete $work/ $out/

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Scan shift simulation of the placed netlist through every chain, in Icarus
+# Scan shift through every chain of the placed netlist
 set -euo pipefail
 
 out=${SIMS_DIR:-build/sims}

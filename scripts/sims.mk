@@ -1,4 +1,4 @@
-# Scan shift and reset simulations, for inclusion in the Makefile
+# Scan shift and reset simulations
 
 SCAN_ODB ?= $(BUILD_DIR)/place.odb
 

@@ -1,8 +1,8 @@
 #!/bin/bash
 # Content key of one flow stage
-# usage: stage_key.sh [-k earlier_key]... [-v NAME=VALUE]... KEY_FILE INPUT...
 set -euo pipefail
 
+# stage_key.sh [-k earlier_key]... [-v NAME=VALUE]... KEY_FILE INPUT...
 earlier=()
 settings=()
 while getopts k:v: option; do

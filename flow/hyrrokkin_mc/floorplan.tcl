@@ -1,4 +1,4 @@
-# Hyrrokkin-MC floorplan: windows and vector buffer on the south edge, pins
+# Hyrrokkin-MC macro and pin placement
 
 set block [ord::get_db_block]
 set unit [expr {double([$block getDbUnitsPerMicron])}]
