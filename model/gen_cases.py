@@ -128,6 +128,93 @@ def workload(size=None, both=False):
     return Goal(test, (2, 4, 8, 16))
 
 
+# Fold-over edges
+#
+# Corner pixels K0 to K3 as node offsets. Each frame holds one quad, so all
+# four of its nodes are free.
+
+CORNER_NODES = (K00, K10, K11, K01)
+FOLD_VALUES = (0, 1, -1, 100, -100, 3000, -3000)
+FOLD_PHASES = {model.PREV: (0x80, 0xC0), model.NEXT: (0x40, 0x80)}
+FOLD_MARGIN = 4096
+
+
+def fold_targets():
+    """Phase, reference, corner n and the wanted z_n of each fold frame."""
+    return [(FOLD_PHASES[reference][corner % 2], reference, corner, value)
+            for reference in (model.PREV, model.NEXT) for corner in range(4) for value in FOLD_VALUES]
+
+
+def first_term(ref, corner):
+    """The term en.x * e(n+1).y of z_n."""
+    points = [(x >> 8, y >> 8) for x, y in ref.corners]
+    ex = points[(corner + 1) % 4][0] - points[corner][0]
+    ey = points[(corner + 2) % 4][1] - points[(corner + 1) % 4][1]
+    return ex * ey
+
+
+def fold_quad_nodes(sequence, phase, reference, corner, value, tries=400):
+    """Nodes 00, 10, 01 and 11 of a quad whose z_n on one reference equals value.
+
+    K(n+1) is pulled onto the diagonal from K(n) to K(n+2), where z_n is zero,
+    and then slid along that diagonal, which moves z_n by a few units a step.
+    Every other cross product stays at FOLD_MARGIN or more and the other two
+    checks pass, so z_n alone decides the quad. A zero comes with an even
+    first term and a +1 with an odd one, so that the compare of the two terms
+    depends on their lowest bit.
+    """
+    scale = model.scale(phase, reference)
+    config = model.FrameConfig(0, phase, 32, 1, 1)
+    middle = CORNER_NODES[(corner + 1) % 4]
+    moved = CORNERS.index(middle)
+    ends = [CORNERS.index(CORNER_NODES[(corner + step) % 4]) for step in (0, 2)]
+    # Node that takes K(n+1) to the quad's centre, 7.5 pixels in on both axes
+    pull = [round((120 - 240 * offset) * 4096 / (15 * scale)) for offset in middle]
+    parity = {0: 0, 1: 1}.get(value)
+
+    def cross_product(vectors):
+        nodes = tuple(model.Node(x, y) for x, y in vectors)
+        return model.setup_reference(reference, phase, 32, 0, 0, nodes).cross_products[corner]
+
+    def fits(vectors):
+        quad = model.setup_quad(0, config, 0, 0, tuple(model.Node(x, y) for x, y in vectors))
+        others = [ref.cross_products[n] for ref in quad.references for n in range(4)
+                  if (ref.reference, n) != (reference, corner)]
+        if min(others) < FOLD_MARGIN or not all(ref.footprint and ref.lane for ref in quad.references):
+            return False
+        return parity is None or first_term(quad.references[reference], corner) % 2 == parity
+
+    for _ in range(tries):
+        vectors = [[sequence.integer(-8, 8), sequence.integer(-8, 8)] for _ in range(4)]
+        # The moved node drags the diagonal's ends by about 1/16 of its pull
+        for end in ends:
+            vectors[end][0] -= pull[0] // 15
+            vectors[end][1] -= pull[1] // 15
+        vectors[moved] = [pull[0] + sequence.integer(-8, 8), pull[1] + sequence.integer(-8, 8)]
+
+        # Newton steps across the diagonal
+        for _ in range(3):
+            here = cross_product(vectors)
+            slope = []
+            for axis in range(2):
+                probe = [list(vector) for vector in vectors]
+                probe[moved][axis] += 8
+                slope.append((cross_product(probe) - here) / 8)
+            norm = slope[0] ** 2 + slope[1] ** 2
+            vectors[moved][0] += round((value - here) * slope[0] / norm)
+            vectors[moved][1] += round((value - here) * slope[1] / norm)
+
+        # Slide along it
+        centre = list(vectors[moved])
+        along = (1 if slope[1] >= 0 else -1, -1 if slope[0] >= 0 else 1)
+        for step in sorted(range(-60, 61), key=abs):
+            for shift in (0, 1, -1):
+                vectors[moved] = [centre[0] + (step + shift) * along[0], centre[1] + step * along[1]]
+                if cross_product(vectors) == value and fits(vectors):
+                    return tuple(model.Node(x, y) for x, y in vectors)
+    raise RuntimeError(f"no quad with z{corner} = {value} on reference {reference} at phase {phase:#04x}")
+
+
 # Grid search
 
 def propose(sequence, grid, qx, qy, goal, layout):
@@ -310,6 +397,13 @@ def nonaffine_case():
     config = frame_config(2, 0x30, 3, 2)
     goals = [non_affine(quad % 2) for quad in range(6)]
     frames.append((config, build_grid(sequence, config, goals)))
+
+    # One-quad frames on both sides of the fold-over threshold
+    sequence = Sequence(0x464F4C44)
+    for phase, reference, corner, value in fold_targets():
+        nodes = fold_quad_nodes(sequence, phase, reference, corner, value)
+        config = frame_config(len(frames), phase, 1, 1)
+        frames.append((config, [[nodes[0], nodes[1]], [nodes[2], nodes[3]]]))
     return frames
 
 
@@ -406,6 +500,11 @@ def summary(name, frames, stream):
             lines.append(f"  quad {quad.index}: next W {ref.warped.columns} x {ref.warped.lines}, "
                          f"right corner at {right}/4096 of a pixel, {'accepted' if quad.accepted else 'fallback'}, "
                          f"prev {'+'.join(quad.references[model.PREV].failures) or 'pass'}")
+    if name == "nonaffine":
+        targets = fold_targets()
+        folds = stream.quads[-len(targets):]
+        lines.append(f"  fold frames: {len(folds)}, {sum(quad.accepted for quad in folds)} accepted, "
+                     f"z = {sorted(set(target[3] for target in targets))} on each corner of both references")
     if name == "workload":
         sizes = Counter((box.columns, box.lines) for quad in stream.quads if quad.accepted
                         for box in (ref.box for ref in quad.references))
@@ -453,10 +552,22 @@ def check_case(name, frames, stream):
                           and quad.references[model.NEXT].failures == ("footprint",)]
         require(len(wide_fallbacks) >= 2, "too few 33-wide fallbacks")
     if name == "nonaffine":
-        require(len(kept) == len(quads), "a quad fell back")
-        for quad in quads:
+        targets = fold_targets()
+        warped = quads[:-len(targets)]
+        require(all(quad.accepted for quad in warped), "a quad fell back")
+        for quad in warped:
             for ref in quad.references:
                 require(ref.x_coefficients[3] or ref.y_coefficients[3], f"quad {quad.index} is affine")
+        for (phase, reference, corner, value), quad in zip(targets, quads[-len(targets):]):
+            ref = quad.references[reference]
+            others = [other.cross_products[n] for other in quad.references for n in range(4)
+                      if (other.reference, n) != (reference, corner)]
+            require(quad.phase == phase and ref.cross_products[corner] == value,
+                    f"quad {quad.index} does not have z{corner} = {value}")
+            require(quad.accepted == (value > 0) and min(others) >= FOLD_MARGIN,
+                    f"quad {quad.index} is decided by more than z{corner}")
+            if value in (0, 1):
+                require(first_term(ref, corner) % 2 == value, f"quad {quad.index} first term of wrong parity")
     if name == "workload":
         require(len(kept) >= 28, "too few accepted quads")
         for quad in kept:
