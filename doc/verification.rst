@@ -54,7 +54,8 @@ Run                 Case         What it shows
                                  cycles around a frame's first output word
 ``poison``          basic        every word outside a quad's box poisoned before its beats (R2)
 ``wide``            wide         boxes 24 to 32 wide at several alignments, 33 wide falls back (R3)
-``nonaffine``       nonaffine    non-affine corners (R5), a 1 x 10 frame and a third frame
+``nonaffine``       nonaffine    non-affine corners (R5), a 1 x 10 frame and a third frame, then
+                                 56 one-quad frames at the fold-over threshold (below)
 ``backpressure``    workload     random ``pix_ready``, data held while stalled
 ``core_reset``      basic        ``core_rst_n`` alone at 16 cycles in mid-traffic, first-cycle beat
                                  and node not taken, initial credits, recommit and full rerun
@@ -77,6 +78,31 @@ take under a second of simulated time each. Times are read from
 whole nanoseconds inside a product. Before that was done, a 16-cycle core
 reset of ``core_reset`` could be up to 1 ns short of its minimum length, and
 the commits of ``phase`` were placed to the nanosecond.
+
+Fold-over frames
+~~~~~~~~~~~~~~~~
+
+The last 56 frames of ``nonaffine`` hold one quad each, and in each quad a
+single cross product ``zn`` of one reference decides the fold-over check. It
+takes the values 0, +1, -1, +100, -100, +3000 and -3000 at every corner n of
+both references. The other seven products are at least 4096 and the
+footprint and lane checks pass, so a quad is accepted exactly when its
+``zn`` is positive.
+
+``model/gen_cases.py`` pulls corner ``K(n+1)`` onto the diagonal from
+``K(n)`` to ``K(n+2)``, where ``zn`` is zero, and then slides it along that
+diagonal until ``zn`` has its value. For a zero the term ``en.x * e(n+1).y``
+is even, and for +1 it is odd. The hardware decides the check by comparing
+the two terms of ``zn``, and a fault in the lowest bit of either term shows
+only in such quads.
+
+The pull is about 7.5 pixels on the chosen reference, and the other
+reference moves the opposite way, scaled by the ratio of the two scales.
+Previous-frame quads therefore run at phase 0x80 or 0xC0 and next-frame
+quads at 0x40 or 0x80. At phase 0x40 a previous-frame quad would move 22.5
+pixels out on the next frame and fail the footprint check. Every node has
+occlusion weight 8, so the blend weight equals the phase and both
+references reach the output.
 
 Mutants
 -------
@@ -236,10 +262,12 @@ release 1.0 bench does not have them.
 Results of the revision B bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each row is one ``signoff run signoff/hyrrokkin_mc_b.toml -j 4``, named by its
+Each row is one ``signoff run signoff/hyrrokkin_mc_b.toml``, named by its
 output folder, on the copy that ``scripts/revision_copy.sh`` wrote into
-``build/hyrrokkin_mc_b/src``. The mutant figures are caught of 30 over all
-modules and caught of 20 in control logic.
+``build/hyrrokkin_mc_b/src``. The runs up to ``b_bench`` used ``-j 4`` and
+the later ones ``-j 3``. A seeded draw is ``--only mutants --seed N``. The
+mutant figures are caught of 30 over all modules and caught of 20 in control
+logic.
 
 ===============  ================================  ===============================================
 Run              Checks                            Result
@@ -264,6 +292,13 @@ Run              Checks                            Result
                                                    branches, mutants 30 and 19 (the row-length
                                                    reset of section Mutants)
 ``b_bench``      design, bench                     12 of 12 runs pass on the final patch
+``bench_b``      design, bench                     12 of 12 runs pass with the fold-over frames
+                                                   (``nonaffine`` has 78 quads in 59 frames)
+``b_fold2``      mutants, seed 2                   28 and 20, after the fold-over frames
+``b_fold3``      mutants, seed 3                   29 and 19
+``b_fold4``      mutants, seed 4                   29 and 20
+``b_fold5``      mutants, seed 5                   30 and 20
+``b_fold6``      mutants, seed 6                   29 and 20
 ===============  ================================  ===============================================
 
 The default draw holds no mutant of the new logic, so seeds 2 to 6 were run
@@ -273,6 +308,20 @@ reset values, the request synchronizer and the launch condition), and all of
 them were caught, mostly by ``commit``, ``both_reset`` and ``wide``. No draw
 held a mutant of the sticky bits in ``mc_ahb_regs`` or of the pending bits in
 the windows and the vector buffer. Those lines and branches are all reached.
+
+The ``b_fold`` rows repeat the five draws after the fold-over frames were
+added to ``nonaffine``. Every fold-over mutant is now caught by
+``nonaffine``: ``fold_first[0]`` stuck at 0 (seed 2), ``fold_b[5]`` (seed
+4), ``fold_first[0]`` stuck at 1 and ``fold_a[1]`` (seed 5) and
+``corner_k[16]`` (seed 6). The same run also catches the inverted condition
+under which quad setup takes the frame height (seed 5). With that condition
+inverted, the height is loaded in the frame-start cycle, while the previous
+frame's configuration still stands, and not in step 0. A frame of one quad
+flags its end in step 1 of that quad, so the first one-quad frame, which
+follows a frame of two quad rows, misses its frame end and the output goes
+wrong from the next quad on.
+The release 1.0 bench passes with the new cases as well (run ``bench``, 12
+of 12 runs on ``rtl/``). Coverage and the default draw were not run again.
 
 Known gaps in the revision B bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,21 +340,14 @@ Known gaps in the revision B bench
 * The revision B checks run with the video stopped. Events during traffic
   are covered only by the release 1.0 ``bad_hub`` checks.
 * Several events of one kind in one transfer can only be seen as one bit.
-* Survivors that remain in the seeded draws:
-
-  - The fold-over arithmetic of quad setup (``fold_first[0]`` stuck at 0
-    and at 1, ``fold_a[1]``, ``fold_b[5]``, ``corner_k[16]``). They change a
-    cross product by a small amount and need quads whose cross products are
-    close to zero, which no case has. A case of such quads from the generator
-    is the next step.
-  - The entry clock-gate enables of the output FIFO (entries 7 and 10), the
-    write clock-gate enable of one bank, a freed slot put in another state
-    than FREE, the reset of all four row lengths and ``quad_x[1]``. We take
-    these as equivalent. A spurious entry load hits only a free entry, since
-    the long stalls of ``backpressure`` fill the FIFO at every position
-    without a wrong word. The bank's macro keeps its own write enable, so an
-    extra write clock writes nothing. The freed slot still takes beats, as a
-    FILLING slot does. The row lengths are covered by section Mutants, and
-    the quad position cancels out of every window-relative quantity.
-  - The condition under which quad setup takes the frame height (seed 5).
-    No check was found for it from the ports.
+* Survivors that remain in the seeded draws (runs ``b_fold2`` to
+  ``b_fold6``) are the entry clock-gate enables of the output FIFO (entries
+  7 and 10), the write clock-gate enable of one bank, a freed slot put in
+  another state than FREE, the reset of all four row lengths and
+  ``quad_x[1]``. We take these as equivalent. A spurious entry load hits
+  only a free entry, since the long stalls of ``backpressure`` fill the FIFO
+  at every position without a wrong word. The bank's macro keeps its own
+  write enable, so an extra write clock writes nothing. The freed slot still
+  takes beats, as a FILLING slot does. The row lengths are covered by
+  section Mutants, and the quad position cancels out of every
+  window-relative quantity.
