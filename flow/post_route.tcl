@@ -1,6 +1,7 @@
 # Post-route stage
 source $::env(BLOCK_CONFIG)
 source $block_dir/cts.tcl
+source flow/route_lock.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $threads
 
@@ -229,6 +230,7 @@ lappend summary \
 # session, with the wires that it first read, and pin_access reloads it from
 # the database.
 for {set pass 1} {$pass <= $route_passes} {incr pass} {
+    set lock [take_route_lock]
     while {1} {
         set meminfo [open /proc/meminfo]
         regexp {MemAvailable:\s+(\d+)} [read $meminfo] -> available
@@ -247,6 +249,7 @@ for {set pass 1} {$pass <= $route_passes} {incr pass} {
     utl::teeFileBegin $log
     set failed [catch {detailed_route -output_drc $drc -droute_end_iter $route_iterations -verbose 1} message]
     utl::teeFileEnd
+    release_route_lock $lock
     if {!$failed} {
         set violations 0
         if {[file exists $drc]} {

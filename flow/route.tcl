@@ -1,6 +1,7 @@
 # Routing stage
 source $::env(BLOCK_CONFIG)
 source $block_dir/cts.tcl
+source flow/route_lock.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $flow_threads
 
@@ -76,7 +77,9 @@ check_antennas -report_file $out/route_antenna.rpt
 # Detailed route
 # The passes are bounded, so a run that does not converge stops with its
 # violation report instead of running on.
+set lock [take_route_lock]
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_passes -verbose 1
+release_route_lock $lock
 set violations 0
 if {[file exists $out/route_drc.rpt]} {
     set violations [llength [regexp -all -inline {violation type} [exec cat $out/route_drc.rpt]]]

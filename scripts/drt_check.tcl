@@ -25,7 +25,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # substitute, because -box loses markers within a few um of the box edge
 # (545 of 625 on the base's route stage in eight tiles).
 file delete $markers_file
+source flow/route_lock.tcl
+set lock [take_route_lock]
 drt::check_drc -output_file $markers_file
+release_route_lock $lock
 if {![file exists $markers_file]} {
     error "drt_check: check_drc wrote no $markers_file"
 }
