@@ -11,11 +11,17 @@ export RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(op
 export CORE_PERIOD ?= 841.75
 
 PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Detailed routes and the router's full-chip check take turns on this lock,
+# across every make on the machine, because each needs 22 to 33 GB.
+export ROUTE_LOCK ?= /tmp/$(DESIGN)_route.lock
 OPENROAD := openroad -exit -no_init -threads 4
 OPENROAD_WIDE := openroad -exit -no_init -threads 8
 RUNTIMES := $(BUILD_DIR)/runtimes.txt
 
-BLOCK_FILES := $(BLOCK_CONFIG) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pins.txt flow/$(DESIGN)/pdn.tcl
+BLOCK_DIR := $(patsubst %/,%,$(dir $(BLOCK_CONFIG)))
+BLOCK_FILES := $(BLOCK_CONFIG) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/pins.txt $(BLOCK_DIR)/pdn.tcl $(BLOCK_EXTRA)
+BLOCK_CTS := $(BLOCK_DIR)/cts.tcl $(BLOCK_EXTRA)
 FUNC_SDC := constraints/$(DESIGN)_func.sdc /opt/signoff/sdc.tcl
 SDC_FILES := $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc
 IMAGE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -54,7 +60,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png check-floorplan
 
 $(KEYS)/synth.key: FORCE
-	+@$(call stage_key,,$(RTL_FILES) flow/synth.tcl $(BLOCK_CONFIG) $(PLATFORM) \
+	+@$(call stage_key,,$(RTL_FILES) flow/synth.tcl $(BLOCK_CONFIG) $(BLOCK_EXTRA) $(PLATFORM) \
 		$(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(FLOW_HOME)/scripts/abc_speed.script,CORE_PERIOD YOSYS_VERSION)
 
 $(BUILD_DIR)/synth.v: $(KEYS)/synth.key
@@ -73,7 +79,7 @@ $(BUILD_DIR)/floorplan.odb: $(KEYS)/floorplan.key | $(BUILD_DIR)/synth.v
 	$(call end_stage,floorplan)
 
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
-	+@$(call stage_key,floorplan,flow/load.tcl flow/scan.tcl flow/place.tcl $(BLOCK_CONFIG) $(FUNC_SDC), \
+	+@$(call stage_key,floorplan,flow/load.tcl flow/scan.tcl flow/place.tcl $(BLOCK_CONFIG) $(BLOCK_EXTRA) $(FUNC_SDC), \
 		CORE_PERIOD OPENROAD OPENROAD_VERSION)
 
 $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.def &: $(KEYS)/place.key | $(BUILD_DIR)/floorplan.odb
@@ -95,7 +101,7 @@ post-route: $(BUILD_DIR)/post_route.odb
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
 $(KEYS)/cts.key: $(KEYS)/place.key FORCE
-	+@$(call stage_key,place,flow/cts.tcl flow/scan.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+	+@$(call stage_key,place,flow/cts.tcl flow/scan.tcl $(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC), \
 		CORE_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
 
 $(BUILD_DIR)/cts.odb: $(KEYS)/cts.key | $(BUILD_DIR)/place.odb
@@ -104,7 +110,7 @@ $(BUILD_DIR)/cts.odb: $(KEYS)/cts.key | $(BUILD_DIR)/place.odb
 	$(call end_stage,cts)
 
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
-	+@$(call stage_key,cts,flow/route.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+	+@$(call stage_key,cts,flow/route.tcl $(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC), \
 		CORE_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
 
 $(BUILD_DIR)/route.odb: $(KEYS)/route.key | $(BUILD_DIR)/cts.odb
@@ -114,7 +120,7 @@ $(BUILD_DIR)/route.odb: $(KEYS)/route.key | $(BUILD_DIR)/cts.odb
 
 # Post-route ECO: repair on extracted parasitics, incremental route
 $(KEYS)/post_route.key: $(KEYS)/route.key FORCE
-	+@$(call stage_key,route,flow/post_route.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+	+@$(call stage_key,route,flow/post_route.tcl $(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC), \
 		CORE_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
 
 $(BUILD_DIR)/post_route.odb: $(KEYS)/post_route.key | $(BUILD_DIR)/route.odb
@@ -123,7 +129,7 @@ $(BUILD_DIR)/post_route.odb: $(KEYS)/post_route.key | $(BUILD_DIR)/route.odb
 	$(call end_stage,post_route)
 
 $(KEYS)/final.key: $(KEYS)/post_route.key FORCE
-	+@$(call stage_key,post_route,flow/final.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+	+@$(call stage_key,post_route,flow/final.tcl $(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC), \
 		CORE_PERIOD OPENROAD OPENROAD_VERSION)
 
 FINAL_VIEWS := $(foreach view,def odb v spef,$(BUILD_DIR)/final.$(view))
@@ -166,7 +172,7 @@ $(BUILD_DIR)/final.png: $(KEYS)/final_image.key | $(BUILD_DIR)/final.def
 # TARGET write the views of the revision built in FOLDER from its final
 # database, parasitics and GDS. FINAL_KEY is the key of that folder's final
 # stage, and the views keep their own key and done record in FOLDER/keys.
-VIEW_INPUTS = flow/views.tcl scripts/check_liberty.tcl scripts/compare_model.tcl $(BLOCK_CONFIG) $(SDC_FILES)
+VIEW_INPUTS = flow/views.tcl scripts/check_liberty.tcl scripts/compare_model.tcl $(BLOCK_CONFIG) $(BLOCK_EXTRA) $(SDC_FILES)
 view_files = $(foreach corner,SS TT FF,$(1)/views/$(DESIGN)_$(corner).lib $(1)/views/$(DESIGN)_$(corner).spef) \
 	$(foreach mode,func shift,$(1)/views/$(DESIGN)_$(mode).sdc) \
 	$(foreach view,lef v gds,$(1)/views/$(DESIGN).$(view)) \
@@ -236,7 +242,7 @@ ECO_FILES := eco/round1.tcl eco/$(DESIGN)_func.sdc
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 
 $(ECO_KEYS)/eco_round.key: $(KEYS)/final.key FORCE
-	+@$(call stage_key,final,$(ECO_FILES) flow/post_route.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC), \
+	+@$(call stage_key,final,$(ECO_FILES) flow/post_route.tcl $(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC), \
 		ECO_PERIOD OPENROAD_WIDE OPENROAD_VERSION)
 
 $(ECO_DIR)/post_route.odb: $(ECO_KEYS)/eco_round.key | $(BUILD_DIR)/final.odb
@@ -250,7 +256,7 @@ $(ECO_DIR)/post_route.odb: $(ECO_KEYS)/eco_round.key | $(BUILD_DIR)/final.odb
 
 $(ECO_KEYS)/eco_final.key: $(ECO_KEYS)/eco_round.key FORCE
 	+@scripts/stage_key.sh -k $(ECO_KEYS)/eco_round.key -v 'ECO_PERIOD=$(ECO_PERIOD)' -v 'OPENROAD=$(OPENROAD)' \
-		$@ flow/final.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC)
+		$@ flow/final.tcl $(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC)
 
 ECO_FINAL := $(foreach view,def odb v spef,$(ECO_DIR)/final.$(view))
 
@@ -329,13 +335,24 @@ release-b-eco: revision-b-eco revision-b-eco-views
 	echo "revision B at 1.2355 GHz failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# Flow through placement with its checks, then the early sign-off and the
-# lock, design and bench groups, and the bench groups of revision B on its
-# patched copy
-ci: model-check place reset-xcheck scan-shift revision-b-source
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb -j 4
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-	signoff run signoff/$(DESIGN)_b.toml --only design,bench,coverage,mutants -j 4 --out build/signoff/ci_b
+# CI: the base and revision C through placement with their checks and
+# early sign-off, beside the lock, design and bench groups of the base and of
+# revision B's patched copy
+.PHONY: ci-base ci-c ci-bench ci-bench-b
+ci:
+	$(MAKE) --no-print-directory -k -j 4 ci-base ci-c ci-bench ci-bench-b
+
+ci-base: model-check place reset-xcheck scan-shift
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb -j 3
+
+ci-c: revision-c-place
+	signoff run signoff/$(DESIGN)_c.toml --early $(C_DIR)/place.odb -j 3
+
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/ci
+
+ci-bench-b: revision-b-source
+	signoff run signoff/$(DESIGN)_b.toml --only design,bench,coverage,mutants -j 3 --out build/signoff/ci_b
 
 # Reference model tests and the generated cases
 model-check:
@@ -347,3 +364,4 @@ clean:
 
 include scripts/sims.mk
 include eco/revision_b.mk
+include flow/revision_c.mk

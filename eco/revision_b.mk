@@ -36,7 +36,7 @@ define revision_round
 $(1)/keys/round.key: $(KEYS)/final.key FORCE
 	+@scripts/stage_key.sh -k $(KEYS)/final.key -v 'PERIOD=$(2)' -v 'OPENROAD=$(OPENROAD_WIDE)' \
 		-v 'OPENROAD_VERSION=$(OPENROAD_VERSION)' $$@ $(3) $(4) $(REVB_EDITS) flow/post_route.tcl \
-		$(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC)
+		$(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC)
 
 $(1)/post_route.odb: $(1)/keys/round.key | $(BUILD_DIR)/final.odb
 	@rm -f $(1)/keys/round.done
@@ -49,7 +49,7 @@ $(1)/post_route.odb: $(1)/keys/round.key | $(BUILD_DIR)/final.odb
 
 $(1)/keys/final.key: $(1)/keys/round.key FORCE
 	+@scripts/stage_key.sh -k $(1)/keys/round.key -v 'OPENROAD=$(OPENROAD)' $$@ \
-		flow/final.tcl $(BLOCK_CONFIG) flow/$(DESIGN)/cts.tcl $(FUNC_SDC)
+		flow/final.tcl $(BLOCK_CONFIG) $(BLOCK_CTS) $(FUNC_SDC)
 
 $(foreach view,def odb v spef,$(1)/final.$(view)) &: $(1)/keys/final.key | $(1)/post_route.odb
 	@rm -f $(1)/keys/final.done

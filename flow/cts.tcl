@@ -192,6 +192,42 @@ proc net_driver {net} {
     return ""
 }
 
+# Gate tree against the register tree
+# The builder makes one tree for the gate copies and one for the free
+# registers, and with delay buffers off it does not balance them. Where a
+# block sets gate_balance_ps, buffers go in ahead of the earlier tree until
+# the gated and free registers' mean arrivals at the slow corner lie within
+# that figure.
+proc reaches_gate {iterm} {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal] && [reaches_gate $load]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc branch_means {} {
+    lassign [::clock_arrival::measure core] name pins means
+    set sums {gated 0.0 free 0.0}
+    set counts {gated 0 free 0}
+    dict for {pin corners} $pins {
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        set branch [expr {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]] ? "gated" : "free"}]
+        dict set sums $branch [expr {[dict get $sums $branch] + [dict get $corners slow] * 1e12}]
+        dict incr counts $branch
+    }
+    return [list [expr {[dict get $sums gated] / [dict get $counts gated]}] [expr {[dict get $sums free] / [dict get $counts free]}]]
+}
+
+
 
 # Macro clock pins back. A pin whose net is the clock port's own (the vector
 # memories) joins the leaf net of the nearest register instead, which puts it
@@ -369,6 +405,44 @@ foreach buffer [$block getInsts] {
     puts [format "%s: macros at %.1f ps, %s moved to %s" [$buffer getName] $macro_arrival [[$mover getInst] getName] $moved]
 }
 estimate_parasitics -placement
+
+if {[info exists gate_balance_ps]} {
+    set root [$block findNet core_clk_root]
+    set buffer_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+    for {set step 1} {$step <= 6} {incr step} {
+        estimate_parasitics -placement
+        lassign [branch_means] gated_mean free_mean
+        puts [format "gate tree balance: gated mean %.1f ps, free mean %.1f ps" $gated_mean $free_mean]
+        if {abs($gated_mean - $free_mean) <= $gate_balance_ps} {
+            break
+        }
+        set delay_gated [expr {$gated_mean < $free_mean}]
+        set root_next ""
+        foreach load [$root getITerms] {
+            set master [[$load getInst] getMaster]
+            if {![$load isInputSignal] || ![string match BUF* [$master getName]] || [reaches_gate $load] != $delay_gated} {
+                continue
+            }
+            set inst [$load getInst]
+            set buffer [odb::dbInst_create $block $buffer_master [$inst getName]_balance$step]
+            set net [odb::dbNet_create $block core_clk_root_balance$step]
+            $net setSigType CLOCK
+            $load disconnect
+            $load connect $net
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm Y] connect $net
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            puts "gate tree balance: [$buffer getName] ahead of [$inst getName]"
+            set root_next $net
+        }
+        if {$root_next eq ""} {
+            break
+        }
+        set root $root_next
+    }
+}
 
 # Chains in arrival order
 lassign [::clock_arrival::measure core] clock_name register_pins register_means

@@ -20,11 +20,15 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $unit / $unit}]
 }
-set core_area [expr {$cell_area / $core_utilization}]
 set row_pair 0.54
 set site_width 0.054
-set core_height [expr {$row_pair * round(sqrt($core_area / $core_aspect) / $row_pair)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {$cell_area / $core_utilization}]
+    set core_height [expr {$row_pair * round(sqrt($core_area / $core_aspect) / $row_pair)}]
+    set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+}
 puts [format "cells and macros %.0f um2, core %.2f x %.2f um" $cell_area $core_width $core_height]
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \

@@ -22,6 +22,12 @@ buffer_ports -inputs -outputs -buffer_cell [lindex $port_buffer 0]
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Partial blockages only steer global placement, and the legalizer would
+# treat them as hard, so they go before it
+foreach blockage [[ord::get_db_block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Scan chains by placement: eight on core, one on hclk
 set chains [list \
     [list core_clk [lmap bit {0 1 2 3 4 5 6 7} {string cat scan_in\[ $bit \]}] \

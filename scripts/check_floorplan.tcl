@@ -1,5 +1,9 @@
 # Floorplan and scan target check
-source flow/hyrrokkin_mc/config.tcl
+if {[info exists ::env(BLOCK_CONFIG)]} {
+    source $::env(BLOCK_CONFIG)
+} else {
+    source flow/hyrrokkin_mc/config.tcl
+}
 source flow/queries.tcl
 source flow/scan.tcl
 set odb_file build/$design/place.odb
@@ -45,9 +49,13 @@ foreach inst [$block getInsts] {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-set ceiling [expr {$placed ? 58.0 : 51.0}]
-puts [format "utilization %.1f%% (target %.0f%%, allowed 45 to %.0f)" $utilization [expr {100 * $core_utilization}] $ceiling]
-if {$utilization < 45.0 || $utilization > $ceiling} {
+if {![info exists utilization_range]} {
+    set utilization_range {45 51 58}
+}
+lassign $utilization_range floor planned_ceiling placed_ceiling
+set ceiling [expr {$placed ? $placed_ceiling : $planned_ceiling}]
+puts [format "utilization %.1f%% (target %.0f%%, allowed %.0f to %.0f)" $utilization [expr {100 * $core_utilization}] $floor $ceiling]
+if {$utilization < $floor || $utilization > $ceiling} {
     violation [format "utilization %.1f%%" $utilization]
 }
 
@@ -73,6 +81,19 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "core %s x %s um, aspect %.2f" [um [$core dx]] [um [$core dy]] $aspect]
 if {abs($aspect - $core_aspect) > 0.1} {
     violation [format "core aspect %.2f, planned %.2f" $aspect $core_aspect]
+}
+
+# Outline, where the block settings fix it
+if {[info exists core_size]} {
+    lassign $core_size width height
+    if {[um [$core dx]] != [format %.3f $width] || [um [$core dy]] != [format %.3f $height]} {
+        violation "core [um [$core dx]] x [um [$core dy]] um, planned $width x $height um"
+    }
+    set die_area [expr {[$die dx] * double([$die dy]) / $unit / $unit}]
+    puts [format "die %s x %s um, %.1f um2" [um [$die dx]] [um [$die dy]] $die_area]
+    if {[um [expr {[$core xMin] - [$die xMin]}]] != [format %.3f $core_margin]} {
+        violation "core margin [um [expr {[$core xMin] - [$die xMin]}]] um, planned $core_margin um"
+    }
 }
 
 # Macros: inside the core, fixed, no overlaps, keep-outs free of rows and cells
