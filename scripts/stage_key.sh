@@ -27,6 +27,8 @@ for input in "${earlier[@]}" "$@"; do
 done
 
 # Key
+# Each call writes a temporary key of its own, because makes that run side by
+# side may check the same stage.
 mkdir -p "$(dirname "$key")"
 {
     for file in "${earlier[@]}"; do
@@ -44,21 +46,21 @@ mkdir -p "$(dirname "$key")"
             sha256sum -- "$input"
         fi
     done
-} > "$key.new"
+} > "$key.new.$$"
 
 # Verdict
 # The stage recipe copies its key to the .done record once it has finished.
 # A key equal to that record is dated 1970, so the outputs count as newer
 # whatever their own dates. Any other key is dated now, so the stage also
 # runs over outputs that a failed run left behind.
-if cmp -s "$key.new" "$record"; then
-    mv "$key.new" "$key"
+if cmp -s "$key.new.$$" "$record"; then
+    mv "$key.new.$$" "$key"
     touch -d @0 "$key"
 elif [ -f "$record" ]; then
-    changed=$(diff "$record" "$key.new" || true)
+    changed=$(diff "$record" "$key.new.$$" || true)
     echo "$stage: changed" $(awk '/^[<>]/ { if ($2 == "setting") sub(/=.*/, "", $3); print $3 }' <<< "$changed" | sort -u)
-    mv "$key.new" "$key"
+    mv "$key.new.$$" "$key"
 else
     echo "$stage: no finished run"
-    mv "$key.new" "$key"
+    mv "$key.new.$$" "$key"
 fi
