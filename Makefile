@@ -291,16 +291,17 @@ $(eval $(call hand_off_views,eco-views,$(ECO_DIR),$(ECO_PERIOD),$(ECO_KEYS)/eco_
 check-floorplan: $(BUILD_DIR)/place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_place.log
 
-# Whole sign-off of every revision: the base flow to GDS, then one pipeline
-# a revision, side by side in one make: its round (none for the base), its
-# own checks, its signoff run and its hand-off views. A failing step does not
-# stop the others, and fails the target at the end.
+# Whole sign-off of every revision: one pipeline a revision, side by side in
+# one make: its flow or round, its own checks, its signoff run and its
+# hand-off views. Revision C's flow runs beside the base's, and detailed
+# routes take turns on the route lock. A failing step does not stop the
+# others, and fails the target at the end.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= -j 4
 .PHONY: signoff release-base release-eco release-b release-b-eco
 
-signoff: final
-	$(MAKE) --no-print-directory -k -j 4 release-base release-eco release-b release-b-eco
+signoff: revision-b-source
+	$(MAKE) --no-print-directory -k -j 6 release-base release-eco release-b release-b-eco release-c release-c-eco
 
 release-base: views
 	@failed=""; \
