@@ -11,9 +11,9 @@ flags in STATUS write-one-to-clear.
 
 ![Routed layout of run S15](doc/images/layout.png)
 
-Routed layout of the base revision, drawn by `flow/image.py` from its DEF
-(run S13; S14 rebuilt it byte for byte and S15 repeated its figures): wires on M3 to M7, cell outlines
-behind them. The two reference windows (eight 128 x 64 register files each,
+Routed layout of the base revision, drawn by `flow/image.py` from the
+`final.def` of the release run S15: wires on M3 to M7, cell outlines behind
+them. The two reference windows (eight 128 x 64 register files each,
 mirrored in pairs) sit above their fill pins on the south edge, the vector
 buffer centre-east, and the logic above.
 
