@@ -198,20 +198,28 @@ proc net_driver {net} {
 # block sets gate_balance_ps, buffers go in ahead of the earlier tree until
 # the gated and free registers' mean arrivals at the slow corner lie within
 # that figure.
-proc reaches_gate {iterm} {
+# Clock gates and other sinks below a tree buffer's input. The macro clock
+# step hangs some gates on the register tree, so a tree is told by which of
+# the two it mostly drives.
+proc subtree_sinks {iterm} {
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        return 1
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        return {1 0}
     }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-        return 0
+    if {![string match BUF* $master]} {
+        return {0 1}
     }
+    set gates 0
+    set others 0
     foreach load [[[$inst findITerm Y] getNet] getITerms] {
-        if {[$load isInputSignal] && [reaches_gate $load]} {
-            return 1
+        if {[$load isInputSignal]} {
+            lassign [subtree_sinks $load] load_gates load_others
+            incr gates $load_gates
+            incr others $load_others
         }
     }
-    return 0
+    return [list $gates $others]
 }
 
 proc branch_means {} {
@@ -420,7 +428,11 @@ if {[info exists gate_balance_ps]} {
         set root_next ""
         foreach load [$root getITerms] {
             set master [[$load getInst] getMaster]
-            if {![$load isInputSignal] || ![string match BUF* [$master getName]] || [reaches_gate $load] != $delay_gated} {
+            if {![$load isInputSignal] || ![string match BUF* [$master getName]]} {
+                continue
+            }
+            lassign [subtree_sinks $load] gates others
+            if {($gates > $others) != $delay_gated} {
                 continue
             }
             set inst [$load getInst]

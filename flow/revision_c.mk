@@ -101,4 +101,6 @@ c-trial: revision-b-source
 	env BUILD_DIR=$(TRIAL_DIR) BLOCK_CONFIG=flow/$(DESIGN)_c/trials/$(TRIAL).tcl CONGESTION_ODB=$(TRIAL_DIR)/cts.odb \
 		CONGESTION_DIR=$(TRIAL_DIR)/congestion QT_QPA_PLATFORM=offscreen \
 		openroad -gui -no_init scripts/congestion_regions.tcl > $(TRIAL_DIR)/congestion.log 2>&1
+	python3 scripts/congestion_image.py $(TRIAL_DIR)/congestion/usage_All.csv $(TRIAL_DIR)/congestion.png
+	klayout -b -r flow/image.py -rd def_file=$(TRIAL_DIR)/place.def -rd image=$(TRIAL_DIR)/place.png -rd lefs="$(IMAGE_LEFS)"
 	tail -14 $(TRIAL_DIR)/congestion.log

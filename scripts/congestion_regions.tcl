@@ -20,7 +20,7 @@ global_route -congestion_iterations 50 -verbose
 utl::teeFileEnd
 set layers {M2 M3 M4 M5 M6 M7}
 gui::set_heatmap Routing Type Congestion
-foreach layer $layers {
+foreach layer [concat $layers All] {
     gui::set_heatmap Routing Layer $layer
     gui::set_heatmap Routing rebuild
     gui::dump_heatmap Routing $report_dir/usage_$layer.csv
