@@ -212,7 +212,11 @@ proc subtree_sinks {iterm} {
     }
     set gates 0
     set others 0
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return {0 0}
+    }
+    foreach load [$net getITerms] {
         if {[$load isInputSignal]} {
             lassign [subtree_sinks $load] load_gates load_others
             incr gates $load_gates
@@ -415,7 +419,7 @@ foreach buffer [$block getInsts] {
 estimate_parasitics -placement
 
 if {[info exists gate_balance_ps]} {
-    set root [$block findNet core_clk_root]
+    set root [[[$block findInst core_clk_root_buffer] findITerm Y] getNet]
     set buffer_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
     for {set step 1} {$step <= 6} {incr step} {
         estimate_parasitics -placement
