@@ -5,7 +5,8 @@ The plan was reviewed twice by reading it against the requirements, with a
 concrete failing case for each finding. R1 to R11 come from the first review
 and S1 to S5 from the second. B1 to B4 come from a review of revision B,
 the functional ECO that makes the core flags in STATUS write-one-to-clear,
-against the released design. The table keeps the case, the fix that went into
+against the released design, and C1 to C5 from a review of revision C, the
+block in a compact outline. The table keeps the case, the fix that went into
 the specification, and the test or run that covers it. Bench runs are named by
 their ``+test`` argument.
 
@@ -57,4 +58,20 @@ B3    The post-route stage routes every net whose pins changed again,  minor    
                                                                                  corners.
 B4    The outcome of ``hresetn`` during an open event transfer was     minor     Each reset alone, in each cycle of a transfer, has one stated      revision B ``ahb_reset``, ``core_reset`` and
       left undecided.                                                            outcome in the specification, section Revision B.                  ``both_reset``
+C1    Revision C's outline rested on the average routing use of the    serious   The outline is set after the 1.0 global route is read by region.   region table of S15's global route and of each C
+      1.0 global route, which counts the empty north strip, while the            The channels were the fullest (M3 and M5 up to 94% in a tile), so  placement (runs CP1 to CP6, record of revision
+      window channels and tap selects, which set 1.0's 48%, were                 C keeps 1.0's macro row and channel widths and shrinks the logic   C); C's routed sign-off
+      never measured.                                                            above the macros.
+C2    Revision C adds a whole flow, a round and two sign-offs to the   serious   Detailed routes and the router's full-chip check take turns on a   stage times and peak memory of the release 1.2
+      release run, and two detailed routes at once take 44 of 47 GB.             machine-wide lock that make names, and the other stages overlap    run in its record
+                                                                                 them.
+C3    If C were proved only against its own synthesis, a synthesis     minor     C's configurations take revision B's patched RTL as their design,  signoff rtl and equiv on ``hyrrokkin_mc_c`` and
+      fault in revision B's new logic would sit on both sides of the             so rtl proves each final netlist against the RTL and equiv         ``hyrrokkin_mc_c_eco``; gatesim of the revision
+      proof.                                                                     against C's own synthesis.                                         B bench
+C4    Scaling 1.0's drop over the whole die misses that the logic      serious   The drop is estimated region by region from 1.0's map at the       IR estimate by region in the record of revision
+      outside the macro row gets about 1.5 times the power density,              1.2355 GHz workload. The windows set the worst drop and C keeps    C; signoff ir on both C configurations
+      on a grid that is frozen for the 1.2355 GHz round.                         them, and the logic's 0.63% becomes about 1%, so C keeps 1.0's
+                                                                                 strap pitches.
+C5    The plan's power section listed straps on M5 and M6 only, while  minor     The specification names the grid as built, M7 included, and C      C's floorplan check of layers; signoff grid on
+      the built grid has M7 straps too.                                          uses the same layer structure.                                     both C configurations
 ====  ===============================================================  ========  =================================================================  ================================================

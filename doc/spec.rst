@@ -746,3 +746,56 @@ VSS for 143.3 mW, and 2.05% and 2.13% for 147.0 mW in the ECO revision at
 1.2355 GHz (round E1). Signals use M1 to M7. Sign-off adds 3 mW to
 each window macro and 0.5 mW to each vector macro on top of their Liberty
 power. The static drop limit is 3% per rail, 21 mV at 0.7 V.
+
+Revision C
+----------
+
+Revision C is revision B in a smaller outline, for a chip with less room on
+the video hub's edge. Its function, ports, registers, latencies and port
+budgets are revision B's, and so are its limits, apart from the die. It is
+implemented again from revision B's RTL (its own synthesis, floorplan, grid,
+placement, clock tree and routing), closed at 1.188 GHz by the flow and at
+1.2355 GHz by the ECO revision's timing round 1 on its routed database.
+Releases 1.0 and 1.1 stay as they are.
+
+The die is 188.028 x 118.8 um (22,338 um2, 20.3% below 1.0's 28,018 um2)
+and the core 183.708 x 114.48 um (1.60:1), with 1.0's 2.16 um margin. The
+cells and macros fill 61% of the core at floorplan.
+
+We read 1.0's global route by region before choosing this. The window
+channels were the fullest regions (M3 and M5 up to 94% of their tracks in a
+5.4 um tile), while the logic above the macros and the empty north strip had
+room. C therefore keeps 1.0's macro row as it is (two windows of four
+two-high bank columns with 12.96 um channels, 10.8 um gaps, the vector pair
+with its 8.64 um channel, 166.8 um in all), flush with the south and west
+core edges, and takes the area from the logic above it, which has 47.3 um
+of height in place of 61.9. The row leaves 16.9 um east of the vector pair
+for the output FIFO and the pixel pins.
+
+=============================  ==============================================================
+Region                         Contents
+=============================  ==============================================================
+South, west to east            1.0's macro row: previous window, next window, vector pair
+South-east, 16.9 um wide       output FIFO and blender above the credit and pixel pins
+Above the macros, 47.3 um      filters, tap selects, position and address generators, quad setup
+North-west                     AHB slave and the configuration handshake
+=============================  ==============================================================
+
+Pins keep 1.0's edges, order, layers and sizes, and each run stays under its
+channel. The credit and pixel run is 11.5 um long in place of 33.6, so its
+pins are 0.18 to 0.19 um apart, above the 0.144 um that the floorplan
+allows. The integration notes give every pin's place.
+
+The grid has 1.0's layers and pitches. We estimated C's static drop region
+by region from 1.0's drop map at the 1.2355 GHz workload. The window macros
+set the worst drop (2.13% in 1.0), and C keeps their power and their place
+on the grid. The logic outside the macros drops at most 0.63% in 1.0 and
+carries about 1.5 times the power density in C, about 1%. No pitch had to
+change for 3%.
+
+The clock tree has 1.0's structure. In C's placement the register tree's
+trunk came out slower than in 1.0, and the gated registers arrived 24 ps
+before the free ones on average at the slow corner, so the flow balances the
+gate tree against the register tree after the build with a buffer at the
+gate tree's root (gated and free means within 12 ps). The nine scan chains
+follow 1.0's rules.
