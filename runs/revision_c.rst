@@ -1,0 +1,198 @@
+Revision C: the compact outline
+===============================
+
+Revision C is revision B's RTL implemented again in a die of at most
+22,400 um2, against 1.0's 28,018 um2 (the specification, section Revision
+C). It has its own synthesis, floorplan, grid, placement, clock tree and
+routing (``flow/hyrrokkin_mc_c``, ``flow/revision_c.mk``), closed at
+1.188 GHz by the flow and at 1.2355 GHz by ``eco/round1.tcl`` on its routed
+database. This record holds the evidence that set the outline, the trials,
+and the runs.
+
+Routing room in 1.0
+-------------------
+
+Before the outline was chosen we read the 1.0 global route by region.
+``scripts/congestion_regions.tcl`` loads the base's ``grt.odb`` from the
+release 1.1 run S15 (the placement after the global-route repair), routes it
+again with the route stage's layer adjustments, and reads the router's own
+usage map per gcell (usage over capacity, gcells over macros left out). Each
+figure is the region's mean and its worst 5.4 um tile. The channels are the
+gaps between a window's bank columns, found from the banks' positions; a tap
+select is the box of the middle 80% of that window's tap-select registers.
+
+::
+
+   region                     box (um)                  cells  M2     M3     M4     M5     M6     M7
+   prev window channel 0      10.5,2.2 23.5,69.4        34     68/85  74/94  44/74  61/93  45/73  44/65
+   prev window channel 1      40.2,2.2 53.2,69.4        36     70/87  78/94  48/77  67/91  60/80  52/72
+   next window channel 0      80.7,2.2 93.6,69.4        34     63/77  63/77  41/63  48/82  44/71  35/50
+   next window channel 1      110.4,2.2 123.3,69.4      36     73/85  77/92  51/75  66/87  61/76  42/60
+   vector channel             151.4,2.2 160.1,44.2      32     62/68  72/79  38/45  46/54  41/57  33/37
+   prev tap select            14.1,42.7 66.4,76.7       41     73/91  59/89  45/71  46/83  46/77  42/69
+   next tap select            115.1,11.3 171.1,71.5     40     74/100 70/94  46/100 52/96  51/76  36/52
+   strip above the macros     2.2,69.4 169.0,80.2       48     80/89  51/68  50/80  31/37  37/57  32/38
+   north strip                2.2,120.4 207.9,131.2     2      54/68  35/60  27/36  30/67  33/33  28/35
+   east of the macros         171.0,2.2 207.9,69.4      47     76/89  59/85  35/55  34/48  34/47  30/40
+   whole core                 2.2,2.2 207.9,131.2       38     72/92  55/94  41/93  38/91  39/80  34/72
+
+The window channels have the least headroom. Their cells sit at only 34 to
+36% density, but the read buses of the banks fill M3 and M5 to 91-94% in
+their worst tiles. The strip above the macros, which takes the logic that
+shrinks, runs M2 at 80% on average and M4 to 80% in its worst tile, with
+M5 to M7 well below half. The north strip holds 2% cells. So the outline
+can shrink in height, where the logic above the macros and the empty north
+strip are, but the channels must keep 1.0's widths, and with them the 1.0
+macro row (166.8 um) sets the least core width.
+
+The usage figures count tracks that supply wires and macro obstructions
+block, so a region without cells does not read zero (the north strip's M2
+at 54% is mostly its rails). They compare regions and placements, not
+absolute room.
+
+Static drop by region
+---------------------
+
+C's grid is frozen for its 1.2355 GHz round, so its strap pitch was set for
+that clock at floorplan. We took 1.0's drop map at the 1.2355 GHz workload
+from ``signoff run --only power,ir`` on the base's S15 database with the ECO
+configuration's constraints and workload (the ECO revision differs from the
+base by eight resized cells and one hold buffer), 147.0 mW in all, of which
+116.8 mW in the macros. ``scripts/ir_regions.py`` sorts the supply pins of
+that map by region (macro row top at 69.36 um, east end at 171 um):
+
+==========================  =====  ===============  ===============
+Region                      Net    Mean drop (%)    Worst drop (%)
+==========================  =====  ===============  ===============
+Window banks                VDD    0.92             2.05
+                            VSS    0.96             2.13
+Channels and gaps           VDD    0.74             1.96
+                            VSS    0.80             1.95
+Strip above the macros      VDD    0.32             0.93
+                            VSS    0.41             0.89
+Logic above the macros      VDD    0.12             0.57
+                            VSS    0.14             0.63
+East of the macros          VDD    0.20             0.73
+                            VSS    0.24             0.70
+==========================  =====  ===============  ===============
+
+The drop is set by the window macros, 3 mW each at the bottom of the grid,
+not by the logic. C keeps the macros' power and their place against the
+south edge, and the M8 and M9 straps that feed them run the die's full
+height at the same 21.6 um pitch, so we expect the windows at about 2.1 to
+2.2%. The logic outside the macros carries about 1.5 times 1.0's power
+density in C. Scaling its worst drop by that gives about 0.95% (0.63 x 1.5),
+and 1.4% in the strip above the macros, both far inside 3%. So C keeps 1.0's
+pitches on every layer (M5 and M6 at 5.4 um, M7 at 10.8 um, M8 and M9 at
+21.6 um), and ``flow/hyrrokkin_mc_c/pdn.tcl`` says why.
+
+Outline and arrangement trials
+------------------------------
+
+Each trial is C's synthesis through placement (and the clock tree where
+given) in a folder of its own (``make c-trial TRIAL=name``, settings in
+``flow/hyrrokkin_mc_c/trials``), then ``scripts/congestion_regions.tcl`` on
+the placed database. The usage maps below are of that global route, all
+layers together (``scripts/congestion_image.py``, dark blue empty to red
+full), next to the placement drawn by ``flow/image.py``. Slack is the flow's
+own at the slow corner: after placement with ideal clocks, and after the
+clock tree's repair with propagated clocks.
+
+=====  ====================================  ========  =========  =========  ========  ========
+Trial  Outline and arrangement               Die um2   Placement  Tree       Channel   Global
+                                                       WNS (ps)   WNS (ps)   cells     route
+=====  ====================================  ========  =========  =========  ========  ========
+CP1    183.708 x 114.48 um core, 1.0 row,    22,338    -63.9      -14.8      37-42%    23.2%,
+       placer free in the channels                                                     0 ovfl
+CP2    CP1 with channel cells capped         22,338    -239.0     --         16%       34.4%,
+       (soft blockage, 40%)                                                            0 ovfl
+CP3    CP2 with window gaps of 5.4 um        22,338    -226.4     stopped    14-18%    30.0%,
+                                                                                       0 ovfl
+CP4    181.44 x 106.92 um core (1.70:1),     20,664    -81.7      +4.9 (a)   18-19%    27.5%,
+       capped as CP2                                                                   0 ovfl
+CP5    CP1 with window gaps of 5.4 um        22,338    -46.2      -1.3 (a)   35-43%    23.4%,
+                                                                                       0 ovfl
+CP6    CP1 at placement density 0.80         22,338    -70.7      -17.0 (b)  41-48%    23.6%,
+       (0.72 elsewhere)                                                                0 ovfl
+=====  ====================================  ========  =========  =========  ========  ========
+
+(a) the repair's own last line: the clock-tree stage of CP4 and CP5 stopped
+in its reports after the repair, because the stage's script was edited
+while they ran, and their trees were not kept. (b) with the gate tree
+balance below. CP3 was stopped in its tree once CP2's placement was read.
+
+Every trial routes globally without overflow, so no arrangement was ruled
+out by the map alone. Capping the channels (CP2, CP3) pushed the window
+address and position logic, which wants to sit at the banks' address pins,
+out of the channels and into the strip above the macros and the north
+strip (the north strip's M2 to M4 went from 71/48/38% to 87/65/58% on
+average), and the position accumulator then missed by 239 ps. The placer's own choice of
+about 40% channel density (CP1, a few points over 1.0's 34 to 36%) leaves
+the channels' M3 and M5 where 1.0 had them (up to 93 to 95% in a tile), so
+the cap bought nothing. Narrower window gaps (CP5) shortened the wires into
+the output FIFO and gained 13 ps at the tree. A higher density (CP6) lost
+time.
+
+CP4 is the smallest outline we tried. The macro row and the pixel pin run
+fix the core's width at 181.4 um at least, and at 106.92 um of height the
+core reaches 1.70:1, the edge of the specification's about 1.6:1. Its global
+route had no overflow and its tree repair ended at +4.9 ps, so the map does
+not stop it. It was not routed, because only one outline could go through
+detailed routing in this round, and C's goal outline was taken.
+
+The arrangement that went on is CP1's with the gate tree balance (run CR1
+below). CP5's narrower gaps were the better placement, but its tree was lost
+to the script edit, and by the time it could have run again CR1 was routing.
+
+.. figure:: images/revision_c_base_usage.png
+
+   Release 1.0's global route (S15), all layers: the channels' lower halves
+   carry the banks' read buses.
+
+.. figure:: images/revision_c_cp1_place.png
+
+   CP1 placement.
+
+.. figure:: images/revision_c_cp1_usage.png
+
+   CP1 global route.
+
+.. figure:: images/revision_c_cp2_place.png
+
+   CP2 placement: capped channels, logic pushed up and north.
+
+.. figure:: images/revision_c_cp2_usage.png
+
+   CP2 global route.
+
+.. figure:: images/revision_c_cp3_place.png
+
+   CP3 placement.
+
+.. figure:: images/revision_c_cp3_usage.png
+
+   CP3 global route.
+
+.. figure:: images/revision_c_cp4_place.png
+
+   CP4 placement, the smallest outline.
+
+.. figure:: images/revision_c_cp4_usage.png
+
+   CP4 global route.
+
+.. figure:: images/revision_c_cp5_place.png
+
+   CP5 placement, window gaps of 5.4 um.
+
+.. figure:: images/revision_c_cp5_usage.png
+
+   CP5 global route.
+
+.. figure:: images/revision_c_cp6_place.png
+
+   CP6 placement at density 0.80.
+
+.. figure:: images/revision_c_cp6_usage.png
+
+   CP6 global route.
