@@ -59,8 +59,9 @@ c-worst-paths:
 	@for corner in SS FF; do \
 		env BLOCK_CONFIG=$(C_CONFIG) PATHS_PERIOD=$(PATHS_PERIOD) PATHS_ODB=$(PATHS_DIR)/final.odb \
 			PATHS_SPEF=$(PATHS_DIR)/final.spef PATHS_SDC=$(PATHS_SDC) PATHS_CORNER=$$corner \
-			$(OPENROAD) scripts/worst_paths.tcl > $(PATHS_DIR)/worst_paths_$$corner.txt 2>&1 \
-			|| { tail -5 $(PATHS_DIR)/worst_paths_$$corner.txt; exit 1; }; \
+			PATHS_REPORT=$(PATHS_DIR)/worst_paths_$$corner.txt \
+			$(OPENROAD) scripts/worst_paths.tcl > $(PATHS_DIR)/worst_paths_$$corner.log 2>&1 \
+			|| { tail -5 $(PATHS_DIR)/worst_paths_$$corner.log; exit 1; }; \
 		echo "worst paths at $$corner in $(PATHS_DIR)/worst_paths_$$corner.txt"; \
 	done
 
