@@ -196,3 +196,72 @@ to the script edit, and by the time it could have run again CR1 was routing.
 .. figure:: images/revision_c_cp6_usage.png
 
    CP6 global route.
+
+CR1: C through the flow at 1.188 GHz
+------------------------------------
+
+CR1 is ``make revision-c`` in the working build folder with the flow of
+commit 22fda0d (CP1's arrangement and the gate tree balance), followed by
+``make release-c``: views, the project's own checks and
+``signoff run signoff/hyrrokkin_mc_c.toml``. The base rebuild described
+below ran beside it, and the two detailed routes took turns on the route
+lock (CR1's first waited 862 s).
+
+The tree's first run stopped at -14.8 ps on the blend's carry into the
+output FIFO. The FIFO's entries are gated, and their copies hung close to
+the root while the register tree's trunk had grown, so they captured 100 ps
+after the blend launched instead of together with it. The gate tree balance
+put one buffer ahead of the gate tree (gated mean 294.7 ps to 321.0 ps,
+free mean 316.8 ps), and the tree's repair then reached +7.0 ps. A second
+step that delayed each early gate copy on its own (19, then 9, then 2
+copies) tightened the gated spread to 304 to 350 ps but left setup at
++6.6 ps, so it was not kept.
+
+::
+
+   gate tree balance: gated mean 294.7 ps, free mean 318.9 ps
+   gate tree balance: clkbuf_0_core_clk_root_balance1 ahead of clkbuf_0_core_clk_root
+   gate tree balance: gated mean 321.0 ps, free mean 316.8 ps
+   [INFO DRT-0199]   Number of violations = 0.
+   route lock taken after 862 s of waiting
+
+======================  =========  =========  ==========  ===========  =======
+Stage                   Setup SS   Hold FF    Overflow    Router       Time
+======================  =========  =========  ==========  ===========  =======
+Clock tree              +7.0 ps    +5.1 ps    --          --           8 min
+Global route            -8.2 ps    +10.0 ps   0 (24.5%)   --           --
+Detailed route          --         --         --          0 viol.      55 min
+Post-route (77 added)   +9.5 ps    +7.8 ps    --          0 viol.      33 min
+Sign-off                +9.5 ps    +6.8 ps    --          0            --
+======================  =========  =========  ==========  ===========  =======
+
+Detailed routing peaked at 20.6 GB. signoff passed 28 checks and failed
+only record, since C had no recorded row yet: slack +9.5 ps at SS (the
+blend's carry into the pixel output register), hold +6.8 ps at FF and
++22.3 ps at SS, port skew 27.7 ps against 42.1 ps, clock-pin slew 45.5 ps,
+drop 2.01% on VDD (at a window bank) and 2.28% on VSS (at the register
+tree's trunk buffer), 143.6 mW, 55,928 placed cells at 63.6%, 0 router
+violations, drc and lvs passing, equiv against C's own synthesis and rtl
+against revision B's RTL passing, gatesim of the revision B bench on the
+final netlist passing. Own checks: the floorplan check (63.6%, SLVT 14.0%,
+outline, pins, layers, nine chains), scan shift through all chains (1,809
+bits), the four-state reset simulation, 1,605 hold buffers, and the worst
+paths at SS and FF all passed.
+
+The drop came out close to the estimate: the window banks at 2.01% (2.05%
+in 1.0 at 1.2355 GHz), and the VSS worst moved from the windows to the
+register trunk buffer in the middle of the die, 2.28%.
+
+C's margin is 26 ps below the base's +35.6 ps, and the cause is its
+synthesis rather than its floorplan. With no wires at all, C's netlist
+(revision B's RTL through the same script) leaves 61.7 ps on the worst F1
+filter path and 153.5 ps into the FIFO, against 114.2 ps and 196.7 ps for
+1.0's netlist. ABC maps the whole flat design at once, so revision B's few
+changed registers change its choices everywhere, and here they came out as
+longer ripple chains (MAJx2) in the filter and blend sums. A tighter ABC
+delay target (809.39 and 780 ps in place of 841.75) gave the same netlist,
+so the target is not what sets these chains.
+
+.. figure:: images/revision_c_cr1_layout.png
+
+   CR1's routed layout, drawn from its ``final.def``.

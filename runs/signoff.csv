@@ -49,6 +49,22 @@ hyrrokkin_mc_b_eco,setup_slack_ns,0.007564
 hyrrokkin_mc_b_eco,synth_cells,50934
 hyrrokkin_mc_b_eco,timed_endpoints,35186
 hyrrokkin_mc_b_eco,wire_length_um,385327
+hyrrokkin_mc_c,bench_lanes,2
+hyrrokkin_mc_c,bench_pixels_per_clock,2
+hyrrokkin_mc_c,cell_area_um2,7992.89
+hyrrokkin_mc_c,core_area_um2,21030.9
+hyrrokkin_mc_c,die_area_um2,22337.7
+hyrrokkin_mc_c,excepted_endpoints,370
+hyrrokkin_mc_c,exceptions,16
+hyrrokkin_mc_c,full_rate_share,1
+hyrrokkin_mc_c,hold_slack_ns,0.00682
+hyrrokkin_mc_c,max_delays_ns,0.84175
+hyrrokkin_mc_c,period_ns,0.84175
+hyrrokkin_mc_c,power_mw,143.617
+hyrrokkin_mc_c,setup_slack_ns,0.009463
+hyrrokkin_mc_c,synth_cells,50934
+hyrrokkin_mc_c,timed_endpoints,35186
+hyrrokkin_mc_c,wire_length_um,380088
 hyrrokkin_mc_eco,bench_lanes,2
 hyrrokkin_mc_eco,bench_pixels_per_clock,2
 hyrrokkin_mc_eco,cell_area_um2,7969.6
