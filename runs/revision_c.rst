@@ -265,3 +265,63 @@ so the target is not what sets these chains.
 .. figure:: images/revision_c_cr1_layout.png
 
    CR1's routed layout, drawn from its ``final.def``.
+
+CE1: round 1 on C at 1.2355 GHz
+-------------------------------
+
+CE1 is ``make revision-c-eco`` on CR1's final database (``eco/round1.tcl``
+as it stands, through the released post-route stage), then
+``make release-c-eco``: views, ``eco-checks`` against CR1, scan shift, reset
+simulation, hold buffers, worst paths and ``signoff run
+signoff/hyrrokkin_mc_c_eco.toml``. Round 1 finds every cell it touches by
+query (clock nets by signal type, their drivers by pin direction), so it
+needed no change for C. The round took 35 minutes, its detailed route 26
+minutes at a 20.1 GB peak with 0 violations.
+
+::
+
+   worst slack max -21.9
+   [INFO RSZ-0094] Found 48 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 70 instances: 4 up, 0 up match, 0 down, 66 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   worst slack max -21.9
+
+signoff passed 28 checks and failed slack and record: setup -21.8 ps at SS
+on 16 of 17,490 endpoints (TNS -126.4 ps), every one from the blend's carry
+register ``carry_b1`` into the output FIFO's entries and its pixel
+register. Frozen held (pins, order, outline, logic, clock tree, M8, V8 and
+M9 all unchanged against CR1), touch 93 of 55,946 instances (0.17%),
+grid unchanged (48,949 supply shapes), hold +10.0 ps at FF, port skew
+27.9 ps against 40.5 ps, slew 45.5 ps, drop 2.06% and 2.36%, 147.3 mW.
+
+The worst path spends 709 ps in 22 cells of the blend's ripple carry, all
+SLVT already, and its capture clock, behind the FIFO's gates, arrives 47.5
+ps before the launch (``worst_paths_SS.txt``). Sizing and threshold swaps
+cannot shorten a chain that is already fast-threshold, so round 1 gained
+nothing on it; its 66 swaps only cut the total negative slack.
+
+This is the first attempt at C's 1.2355 GHz target, and it stays in
+``signoff/pending`` with its figure. Two further attempts aim at different
+causes: a round of C's own that delays the FIFO's gate copies and the
+pixel register's clock toward the blend's launch (a leaf clock change,
+which the ECO rules allow and the frozen table would list), and C's
+synthesis of the blend and filter sums, whose ripple chains came from ABC's
+mapping of revision B's flat netlist.
+
+The released revisions
+----------------------
+
+C's flow shares the base's stage rules and scripts, so the base was rebuilt
+with ``make final`` from a clean checkout of commit e87d734 (the opening
+comments cut to one line, the route lock, the block folder taken from the
+settings file, the outline setting, the partial-blockage removal before
+legalization and the gate tree balance, none of which the base's settings
+enable), with an empty HOME, beside CR1. Its ``final.def`` and ``final.v``
+have S15's SHA-256 (d2ff718b and adcf42a5), and its flow report reads
+setup +35.6 ps and hold +8.8 ps as S14 and S15 did (run S16 in the runs
+table). Its detailed route
+waited 963 s for CR1's on the route lock. The later changes to the gate tree
+balance sit inside the block that only C's settings enable. The ECO, B and
+B at ECO rounds were not rebuilt in this round; their scripts did not
+change apart from opening comments, and the release run compares them.

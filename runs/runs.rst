@@ -62,7 +62,28 @@ S15  a64efb4  release       55457  +35.6     0         +8.6       0         0   
 E3   a64efb4  ECO release   55457  +7.6      0         +8.6       0         0     --        s15
 B2   a64efb4  release       55504  +35.6     0         +8.5       0         0     --        revision_b
 BE1  a64efb4  ECO release   55504  +7.6      0         +8.4       0         0     --        revision_b
+CP1  e87d734  placement     50934  -63.9     -1531.6   --         0         --    12940     revision_c
+CP1  e87d734  clock tree    50934  -14.8     -133.8    +4.6       --        --    --        revision_c
+CP2  e87d734  placement     50934  -239.0    -27330.7  --         0         --    --        revision_c
+CP3  e87d734  placement     50934  -226.4    -5932.2   --         0         --    --        revision_c
+CP4  e87d734  placement     50934  -81.7     -2063.3   --         0         --    --        revision_c
+CP5  e87d734  placement     50934  -46.2     -759.2    --         0         --    --        revision_c
+CP6  e87d734  placement     50934  -70.7     -1804.5   --         0         --    --        revision_c
+CP6  e87d734  clock tree    50934  -17.0     -29.8     -2.1       --        --    --        revision_c
+CR1  22fda0d  clock tree    50934  +7.0      0         +5.1       --        --    --        revision_c
+CR1  22fda0d  global route  50934  -8.2      -26.6     +10.0      0         --    --        revision_c
+CR1  22fda0d  post-route    55928  +9.5      0         +7.8       --        0     --        revision_c
+CR1  22fda0d  sign-off      55928  +9.5      0         +6.8       0         0     --        revision_c
+CE1  22fda0d  ECO sign-off  55951  -21.8     -126.4    +10.0      0         0     --        revision_c
+S16  e87d734  post-route    55457  +35.6     0         +8.8       --        0     --        revision_c
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
+
+CP1 to CP6 are revision C's outline and arrangement trials, CR1 C's flow at
+1.188 GHz and CE1 round 1 on CR1 at 1.2355 GHz, all in the working build
+folder. Their cell count is C's own synthesis, and CP placement rows give
+overflow from a global route of the placed database. S16 is the base
+rebuilt from a clean checkout of e87d734 beside CR1, byte for byte equal to
+S15.
 
 Cells is the synthesized cell count on rows up to the clock tree and
 global route, and the routed instance count (signoff's placed cells,

@@ -7,7 +7,9 @@ previous and next reference frames at the warped positions, and blends them
 into the interpolated frame at two pixels per clock. It is implemented flat in
 ASAP7 with 18 SRAM macros, for 1.188 GHz on the base revision and 1.2355 GHz
 after a timing ECO. Revision B, a functional ECO on both, makes the core
-flags in STATUS write-one-to-clear.
+flags in STATUS write-one-to-clear. Revision C is revision B implemented
+again in a die 20% smaller, for a chip with less room on the video hub's
+edge.
 
 ![Routed layout of run S15](doc/images/layout.png)
 
@@ -36,9 +38,33 @@ the base and ECO revisions alone, and S15 repeated every figure of both.
 | B at ECO (round BE1) | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 **Signed off:** all four revisions, by the machine's `signoff` command, with
-an empty pending list. **Open:** nothing in the sign-off. What was noticed
-and left as it is (none of it fails a check) is listed under Known
-limitations.
+an empty pending list. What was noticed and left as it is (none of it fails
+a check) is listed under Known limitations.
+
+## Revision C, toward release 1.2
+
+Revision C has revision B's function and ports in a die of 188.028 x
+118.8 um (22,338 um2, 20.3% below 1.0's 28,018 um2, within the
+specification's 22,400 um2), implemented again from revision B's RTL
+(`flow/hyrrokkin_mc_c`, `flow/revision_c.mk`). The outline was set from a
+reading of 1.0's global route by region, which showed the window channels
+full and the logic above the macros with room, so C keeps 1.0's macro row
+and channels and shrinks the logic region (`runs/revision_c.rst`, with six
+placement trials). Its figures so far come from development runs in the
+working build folder, not yet from a clean release run.
+
+| Revision | Core clock | Start | Run | `signoff run` |
+|---|---|---|---|---|
+| C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | CR1 (flow of 22fda0d) | SIGNOFF PASS, 28 checks (`--record`, which wrote its row) |
+| C at ECO | 1.2355 GHz (809.39 ps) | C, timing round 1 | CE1 | SIGNOFF OPEN: setup -21.8 ps on 16 endpoints, listed in `signoff/pending` |
+
+**Open:** C at 1.2355 GHz misses setup by 21.8 ps. C's own synthesis of
+revision B's RTL maps the blend and filter sums about 45 ps slower than
+1.0's netlist, and round 1, which only sizes cells and swaps thresholds,
+recovered nothing on the blend's carry into the output FIFO (70 cells
+resized). This is the first of the attempts that the requirements ask for
+before a target may stand as missed. Release 1.2, one clean run of all six
+revisions, has not been made yet.
 
 ## Targets
 
@@ -69,6 +95,29 @@ resizes round 1's seven cells. signoff's own touch goal reads 0.13% and
 0.15%. signoff's drc draws its own sample of windows (62 of the die's 308).
 The memories have typical-only Liberty views, so every figure that depends
 on them is an estimate (see the integration notes, section "SRAM views").
+
+### Targets of revision C
+
+Figures are signoff's from runs CR1 (C at 1.188 GHz) and CE1 (round 1 on
+CR1 at 1.2355 GHz) in the working build folder, flow of commit 22fda0d,
+unless the last column names a script. 1.0's figure from S15 is given for
+comparison.
+
+| Target | Specified | C (CR1) | C at ECO (CE1) | 1.0 (S15) | Measured by |
+|---|---|---|---|---|---|
+| Die area | at most 22,400 um2, about 1.6:1, long edge south | 22,338 um2, 188.028 x 118.8 um, core 1.60:1 | same | 28,018 um2 | goals, placement |
+| Setup at SS, 5% OCV, 3% uncertainty | met | +9.5 ps | **-21.8 ps** (16 endpoints) | +35.6 / +7.6 ps | slack |
+| Hold at FF / SS | met | +6.8 / +22.3 ps | +10.0 / +21.5 ps | +8.6 / +14.7 ps | slack |
+| Port skew | at most 5% of the period | 27.7 ps (42.1) | 27.9 ps (40.5) | 27.4 ps | clocks |
+| Clock-pin slew at TT | at most 60 ps | 45.5 ps | 45.5 ps | 52.6 ps | clocks |
+| Static IR drop, VDD / VSS | at most 3% per rail | 2.01 / 2.28% | 2.06 / 2.36% | 2.00 / 2.09% | ir |
+| SLVT share | at most 25% | 14.0% | 14.2% | 13.3% | `scripts/check_floorplan.tcl` |
+| ECO touch | at most 4% of instances | -- | 93 of 55,946 (0.17%) | 0.01% | `scripts/eco_touch.tcl` |
+| Frozen pins, outline, grid, tree, M8 to M9 | unchanged against CR1 | -- | 0 changes; 48,949 supply shapes equal | -- | frozen, `scripts/grid_unchanged.tcl` |
+| Full-rate share | at least 0.99 | 1.00 | 1.00 | 1.00 | bench |
+| Routed instances, utilization | (own figures) | 55,928, 63.6% | 55,951, 63.6% | 55,457, 50.3% | placement |
+| Hold buffers | (own figure) | 1,605 | 1,628 | 1,521 | `scripts/hold_buffers.tcl` |
+| Power | (own figure) | 143.6 mW (macros 114.2) | 147.3 mW (116.7) | 143.3 mW | power |
 
 ## Other figures
 
