@@ -191,6 +191,83 @@ rails on the rows, M5 and M6 straps across the core and the memories' M4
 supply pins, M7 straps of 0.544 um every 10.8 um, and the M8 and M9 straps
 that carry the pins (the specification, section "Power").
 
+Revision C
+----------
+
+Revision C is revision B in a smaller block: 188.028 x 118.8 um (22,338 um2)
+in place of 210.06 x 133.38 um, with the same ports, port order, pin edges,
+layers and pin sizes, the same supplies and grid layers, and revision B's
+registers and ID (0x4D430202). It is a separate implementation, so its
+views are its own and none of 1.0's views serve it. Its 1.188 GHz revision
+is signed off (run CR1); its 1.2355 GHz revision misses setup by 21.8 ps
+(round CE1) and must not be used at that clock yet.
+
+==========  ====================================  =====================  ================================
+Revision    Views                                 Core period            Rebuilt by
+==========  ====================================  =====================  ================================
+C           ``build/hyrrokkin_mc_c/views/``       841.75 ps, 1.188 GHz   ``make revision-c-views``
+C at ECO    ``build/hyrrokkin_mc_c_eco/views/``   809.39 ps, 1.2355 GHz  ``make revision-c-eco-views``
+==========  ====================================  =====================  ================================
+
+The windows' fill pins and the vector pins lie where they lie in 1.0,
+since C keeps 1.0's macro row from the same west core edge. The credit and
+pixel pins move west and closer together, and the west pins move down with
+the lower north edge:
+
+=====  ==========================  ====  =====  ======================
+Edge   Ports                       Pins  Layer  Centre (um)
+=====  ==========================  ====  =====  ======================
+south  ``prev_fill_data[0:59]``    60    M5     x = 10.620 to 21.372
+south  ``prev_fill_valid``         1     M5     x = 21.564
+south  ``prev_fill_last``          1     M5     x = 21.756
+south  ``prev_fill_addr[0:8]``     9     M5     x = 21.948 to 23.388
+south  ``prev_fill_data[60:119]``  60    M5     x = 40.332 to 53.052
+south  ``next_fill_data[0:59]``    60    M5     x = 80.748 to 91.548
+south  ``next_fill_valid``         1     M5     x = 91.740
+south  ``next_fill_last``          1     M5     x = 91.884
+south  ``next_fill_addr[0:8]``     9     M5     x = 92.076 to 93.564
+south  ``next_fill_data[60:119]``  60    M5     x = 110.460 to 123.228
+south  ``vec_valid``               1     M5     x = 151.548
+south  ``vec_data[0:33]``          34    M5     x = 151.788 to 159.708
+south  ``vec_ready``               1     M5     x = 159.948
+south  ``credit_prev``             1     M5     x = 174.492
+south  ``credit_next``             1     M5     x = 174.636
+south  ``pix_valid``               1     M5     x = 174.828
+south  ``pix_ready``               1     M5     x = 175.020
+south  ``pix_data[0:59]``          60    M5     x = 175.212 to 185.772
+west   ``ahb_hsel``                1     M4     y = 116.460
+west   ``ahb_htrans[0:1]``         2     M4     y = 116.124 to 115.788
+west   ``ahb_hwrite``              1     M4     y = 115.452
+west   ``ahb_hsize[0:2]``          3     M4     y = 115.116 to 114.444
+west   ``ahb_hready``              1     M4     y = 114.108
+west   ``ahb_haddr[0:11]``         12    M4     y = 113.772 to 110.124
+west   ``ahb_hwdata[0:31]``        32    M4     y = 109.788 to 99.420
+west   ``ahb_hrdata[0:31]``        32    M4     y = 99.084 to 88.716
+west   ``ahb_hreadyout``           1     M4     y = 88.380
+west   ``ahb_hresp``               1     M4     y = 88.044
+west   ``core_clk``                1     M4     y = 87.708
+west   ``core_rst_n``              1     M4     y = 87.372
+west   ``hclk``                    1     M4     y = 87.036
+west   ``hresetn``                 1     M4     y = 86.700
+west   ``scan_en``                 1     M4     y = 86.364
+west   ``scan_in[0:8]``            9     M4     y = 86.028 to 83.340
+west   ``scan_out[0:8]``           9     M4     y = 83.004 to 80.316
+=====  ==========================  ====  =====  ======================
+
+VDD and VSS are each one pin of nine M9 straps, 1.6 um wide, from
+y = 2.151 um to y = 116.649 um, with left edges at x = 3.36 + 21.6k um
+(VSS) and 6.56 + 21.6k um (VDD) for k = 0 to 8, the 1.0 pattern cut at
+the narrower die. signoff reads 2.01% on VDD and 2.28% on VSS at
+143.6 mW (CR1), and 2.06% and 2.36% at 147.3 mW at 1.2355 GHz (CE1); the
+VSS worst sits at the register tree's trunk buffer in the middle of the
+die, the VDD worst at a window bank, as in 1.0. Clocks, resets and port
+budgets are as for 1.0 and revision B. The model comparison of CR1's views
+(``build/hyrrokkin_mc_c/model_compare/model_compare.txt``) shows the same
+pattern as 1.0's: apart from the ``reset`` group, whose input setup the
+model reads 45 to 124 ps better as it does for 1.0, the models are at most
+44 ps optimistic on inputs and output hold and at most 21 ps pessimistic on
+output setup.
+
 Clocks
 ------
 

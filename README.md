@@ -143,6 +143,11 @@ proof on the patched copy stops undecided, so it stays a survivor there
 (19 of 20), as it did on the base in a run on a slower machine of the same
 kind. Revision B's new logic was not in the default mutant draw; five
 seeded draws hit nine mutants of the event transfer and caught all nine.
+Case `nonaffine` now holds one-quad frames at the fold-over threshold (one
+edge cross product of 0, 1, 100 or 3000 of either sign on each corner of
+both references), and the five fold-over mutants of quad setup, which had
+survived four of five seeded draws, are caught in every draw that holds
+them (verification plan, runs `b_fold2` to `b_fold6`).
 
 ## Hand-off views
 
@@ -156,7 +161,9 @@ one extraction model), the SDC of both modes and the GDS. The stage reads
 each Liberty back in a fresh session and fails on any reader warning or a
 statement without its semicolon, and times each model against the flat
 block at its corner (`model_compare/model_compare.txt`). The four
-revisions have the same pins. `doc/integration.rst` gives pins, clocks,
+released revisions have the same pins. `make revision-c-views` and
+`make revision-c-eco-views` do the same for revision C, whose outline and
+pin places differ; CR1's and CE1's views were written and read back. `doc/integration.rst` gives pins, clocks,
 resets, port budgets, supplies, the model comparison and rebuilding.
 
 ## Known limitations
@@ -184,8 +191,14 @@ resets, port budgets, supplies, the model comparison and rebuilding.
   leaf's arrivals spread by 7.2 ps at SS (`runs/revision_b.rst`).
 - The revision B bench checks the event transfer once a case has finished,
   not during video traffic, and no mutant draw has hit the sticky bits in
-  `mc_ahb_regs` or the pending bits; fold-over mutants in quad setup survive
-  four of five seeded draws (verification plan).
+  `mc_ahb_regs` or the pending bits (verification plan). The bench is held
+  as released while revision C is built, so these stay open.
+- Revision C at 1.2355 GHz misses setup by 21.8 ps (above and
+  `signoff/pending`). Its 1.188 GHz margin is 9.5 ps against the base's
+  35.6 ps, set by its own synthesis, not by the smaller floorplan
+  (`runs/revision_c.rst`).
+- The smallest outline tried for C (20,664 um2, core 1.70:1) routed
+  globally without overflow but was not carried to detailed routing.
 
 ## RTL freeze and revision B
 
@@ -241,21 +254,28 @@ cases equal the generator's output, synthesis, floorplan and placement with
 the floorplan check, `signoff run --early` on the placed database,
 `signoff run --only lock,design,bench,coverage,mutants` on the base, the
 four-state reset simulation and the scan shift through every chain of the
-placed netlist (`scripts/`), and `signoff run --only
-design,bench,coverage,mutants` on revision B's patched copy. Clean-clone runs of 20cca6c and 82b41eb took 18 and
-20.5 minutes on four threads.
+placed netlist (`scripts/`), `signoff run --only
+design,bench,coverage,mutants` on revision B's patched copy, and revision
+C's synthesis and placement with its floorplan check and `signoff run
+--early`. The four parts run side by side. A clean-clone run of 4144874
+took 15.8 minutes while two detailed routes shared the machine.
 
-`make signoff` runs the whole flow to GDS on eight threads (synthesis,
-floorplan, placement, clock tree, routing, the post-route ECO stage, final
-views), then one pipeline for each revision in a single make: the base's own
-checks, `signoff run` and views; the timing round (`eco/round1.tcl` through
-the post-route stage) with its checks, sign-off and views; and the two
-revision B rounds (`eco/revision_b_base.tcl`, `eco/revision_b_eco.tcl`)
-likewise. The rounds take turns, because each detailed route takes 21 to
-23 GB. Every stage is keyed on the content of its inputs, so a kept build
-folder reuses what has not changed. From a clean checkout S15 took 222
-minutes: 80 of base flow, 33, 33 and 40 for the three rounds, and 36 for the
-last revision's checks, sign-off and views.
+`make signoff` runs one pipeline for each of the six revisions in a single
+make: the base's flow to GDS (synthesis, floorplan, placement, clock tree,
+routing, the post-route ECO stage, final views) with its own checks,
+`signoff run` and views; the timing round (`eco/round1.tcl` through the
+post-route stage) with its checks, sign-off and views; the two revision B
+rounds (`eco/revision_b_base.tcl`, `eco/revision_b_eco.tcl`) likewise; and
+revision C's own flow beside the base's, then its round 1 (`make
+signoff-c` runs C's two alone). Detailed routes and the router's full-chip
+check take turns on a machine-wide lock (`ROUTE_LOCK`, held by flock around
+the route itself), because each takes 20 to 33 GB, and every other stage
+overlaps them. Every stage is keyed on the content of its inputs, so a kept
+build folder reuses what has not changed. From a clean checkout S15 took 222
+minutes for the four revisions of release 1.1: 80 of base flow, 33, 33 and
+40 for the three rounds, and 36 for the last revision's checks, sign-off
+and views. C's flow took 106 minutes to its final database in CR1 (55 of
+them in routing, 14 of which waiting on the lock) and its round 35.
 
 ## Layout of the repository
 
@@ -268,8 +288,8 @@ last revision's checks, sign-off and views.
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD flow, block floorplan, pin order, power grid and clock tree |
-| `scripts/` | floorplan, scan shift and reset checks, ECO touch and grid checks, hold-buffer, leaf and worst-path reports, Liberty read-back and model comparison, revision copy, stage keys |
+| `flow/` | Yosys and OpenROAD flow, block floorplan, pin order, power grid and clock tree; revision C's settings, floorplan, grid, trials and make rules |
+| `scripts/` | floorplan, scan shift and reset checks, ECO touch and grid checks, hold-buffer, leaf and worst-path reports, Liberty read-back and model comparison, global-route usage and drop by region, revision copy, stage keys |
 | `eco/` | timing ECO round, revision B's patches, edit scripts and make rules, the ECO revision's functional SDC |
-| `signoff/` | sign-off configurations of the four revisions, the limits and the pending list |
+| `signoff/` | sign-off configurations of the six revisions, the limits and the pending list |
 | `runs/` | runs table, run records and the recorded sign-off figures |
