@@ -326,6 +326,11 @@ of 12 runs on ``rtl/``). Coverage and the default draw were not run again.
 Known gaps in the revision B bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The bench files and revision B's bench patch are held at their release 1.1
+content while revision C is built, because that work pushes area, so the
+gaps below that need bench changes stay open until then. New cases from the
+generator are allowed meanwhile.
+
 * The cycle in which a taken node is written is not specified, so bit 10 is
   checked against three possible event edges.
 * The specification gives the clear after a core reset from the moment the
