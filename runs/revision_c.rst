@@ -325,3 +325,27 @@ waited 963 s for CR1's on the route lock. The later changes to the gate tree
 balance sit inside the block that only C's settings enable. The ECO, B and
 B at ECO rounds were not rebuilt in this round; their scripts did not
 change apart from opening comments, and the release run compares them.
+
+Release run length
+------------------
+
+S15 took 222 minutes for four revisions, and its rounds ran one after
+another because each detailed route peaks at 21 to 23 GB (the router's
+full-chip check at 32.5 GB) on a 47 GB machine. Its base route stage took
+34 minutes and its post-route stage 35, of which 27 and 26 were detailed
+routing; the rounds took 33 to 40 minutes, about 26 of them routing. With
+C, ``make signoff`` now runs six pipelines in one make, C's flow beside the
+base's, and only the detailed routes and the full-chip check take turns,
+on the lock in ``flow/route_lock.tcl`` that make names in ``ROUTE_LOCK``.
+The lock was seen working in this round: CR1's route waited 862 s for S16's
+and S16's post-route 963 s for CE1's, and no two routes overlapped.
+
+Eight detailed routes of about 24 to 32 minutes each (base route and
+post-route, C's route and post-route, and the E, B, B at ECO and C rounds)
+make about 3.6 hours in turn, plus about 25 minutes of the base's stages
+before its first route and 40 minutes of checks, sign-off and views after
+the last, so we expect about 4.7 hours. That is an estimate from these
+runs, not a measured release run; release 1.2's run is to start in a
+session's first half hour, and if it does not end within about five hours
+C's pipelines move to ``make signoff-c`` in a second clean run of the same
+commit.
