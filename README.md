@@ -38,7 +38,7 @@ the base and ECO revisions alone, and S15 repeated every figure of both.
 | B at ECO (round BE1) | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
 **Signed off:** all four revisions, by the machine's `signoff` command, with
-an empty pending list. What was noticed and left as it is (none of it fails
+an empty pending list at the time. What was noticed and left as it is (none of it fails
 a check) is listed under Known limitations.
 
 ## Revision C, toward release 1.2
@@ -230,7 +230,7 @@ base and revision B the four-state reset simulation, and on the rounds
 seen failing on a bad input (records in `runs/`).
 
 The grid and the clock-tree structure are frozen for the rounds (see the
-specification's Clock trees and Power sections). `signoff/pending` is empty.
+specification's Clock trees and Power sections). `signoff/pending` holds one row, revision C's setup miss at 1.2355 GHz; nothing of the four released revisions is pending.
 The release run is recorded in `runs/s15.rst`, revision B's rounds in
 `runs/revision_b.rst`, the worst paths in `runs/worst_paths.rst`, and the
 runs table is `runs/runs.rst`.
