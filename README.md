@@ -257,8 +257,9 @@ four-state reset simulation and the scan shift through every chain of the
 placed netlist (`scripts/`), `signoff run --only
 design,bench,coverage,mutants` on revision B's patched copy, and revision
 C's synthesis and placement with its floorplan check and `signoff run
---early`. The four parts run side by side. A clean-clone run of 4144874
-took 15.8 minutes while two detailed routes shared the machine.
+--early`. The four parts run side by side. Clean-clone runs of 4144874
+and 3dadbb2 took 15.8 and 15.9 minutes, the first while two detailed
+routes shared the machine.
 
 `make signoff` runs one pipeline for each of the six revisions in a single
 make: the base's flow to GDS (synthesis, floorplan, placement, clock tree,
