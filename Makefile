@@ -237,7 +237,8 @@ ECO_DIR ?= build/$(DESIGN)_eco
 ECO_PERIOD := 809.39
 ECO_KEYS := $(ECO_DIR)/keys
 ECO_ENV := BUILD_DIR=$(ECO_DIR) CORE_PERIOD=$(ECO_PERIOD)
-ECO_FILES := eco/round1.tcl eco/$(DESIGN)_func.sdc
+ECO_ROUND ?= eco/round1.tcl
+ECO_FILES := $(ECO_ROUND) eco/$(DESIGN)_func.sdc
 
 eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
 
@@ -249,7 +250,7 @@ $(ECO_DIR)/post_route.odb: $(ECO_KEYS)/eco_round.key | $(BUILD_DIR)/final.odb
 	@rm -f $(ECO_KEYS)/eco_round.done
 	@mkdir -p $(ECO_DIR)
 	@start=$$(date +%s); \
-	$(ECO_ENV) ECO_INPUT=$(BUILD_DIR)/final.odb ECO_OUTPUT=$@ ECO_EDITS=eco/round1.tcl \
+	$(ECO_ENV) ECO_INPUT=$(BUILD_DIR)/final.odb ECO_OUTPUT=$@ ECO_EDITS=$(ECO_ROUND) \
 		timeout 7200 $(OPENROAD_WIDE) flow/post_route.tcl 2>&1 | tee $(ECO_DIR)/post_route.log; \
 	echo "eco_round $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/runtimes.txt
 	@cp $(ECO_KEYS)/eco_round.key $(ECO_KEYS)/eco_round.done

@@ -7,7 +7,7 @@ C_ECO_DIR := build/$(DESIGN)_c_eco
 C_CONFIG := flow/$(DESIGN)_c/config.tcl
 C_EXTRA := flow/$(DESIGN)/config.tcl flow/$(DESIGN)/cts.tcl
 C_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(C_DIR) ECO_DIR=$(C_ECO_DIR) \
-	BLOCK_CONFIG=$(C_CONFIG) BLOCK_EXTRA="$(C_EXTRA)" \
+	BLOCK_CONFIG=$(C_CONFIG) BLOCK_EXTRA="$(C_EXTRA)" ECO_ROUND=eco/revision_c_round.tcl \
 	RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_SRC)/design.json)"
 
 .PHONY: revision-c-place revision-c revision-c-eco revision-c-views revision-c-eco-views \

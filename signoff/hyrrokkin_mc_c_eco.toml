@@ -150,7 +150,7 @@ reason = "the result is held while the acknowledge is high and captured when the
 workload = "test=workload,seed=1 +period_ns=0.80939"
 
 # Frozen against C's routed database
-# Round 1 holds the whole clock tree, leaf buffers included.
+# C's round holds the whole clock tree, leaf buffers included.
 [frozen]
 start = "build/hyrrokkin_mc_c/final.odb"
 keep = ["pins", "pin_order", "outline", "logic", "clock_tree"]
