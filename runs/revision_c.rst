@@ -302,12 +302,46 @@ cannot shorten a chain that is already fast-threshold, so round 1 gained
 nothing on it; its 66 swaps only cut the total negative slack.
 
 This is the first attempt at C's 1.2355 GHz target, and it stays in
-``signoff/pending`` with its figure. Two further attempts aim at different
-causes: a round of C's own that delays the FIFO's gate copies and the
-pixel register's clock toward the blend's launch (a leaf clock change,
-which the ECO rules allow and the frozen table would list), and C's
-synthesis of the blend and filter sums, whose ripple chains came from ABC's
-mapping of revision B's flat netlist.
+``signoff/pending`` with its figure until a later round passes.
+
+C's own round (trial CT1)
+-------------------------
+
+Delaying the FIFO's gate copies would be a clock tree change, and the
+frozen table holds C's tree as routed, so the second attempt works on the
+data side. The blend's sum is a chain of ``MAJ`` gates, whose three inputs
+are alike but not equally fast, and the late carry often sits on the slow
+pin. Round 1 skips pin swaps and gate cloning so that every change is a new,
+resized or moved cell. The frozen logic check allows both, and the
+post-route stage already routes again every net whose pins changed, so C
+gets a round of its own, ``eco/revision_c_round.tcl``, which is round 1
+with those two moves allowed. Rebuffering stays out, and a variant with it
+stopped on CR1's database with the same RSZ-0074 as in the ECO revision's
+rounds.
+
+CT1 is ``scripts/round_estimate.tcl`` with C's round on CR1's
+``final.odb``, read with the extraction that CE1's post-route stage wrote of
+that database (``post_route_before.spef``) and the ECO constraints. It runs
+the round's repair and stops before the detailed route. Round 1's estimate
+made the same way had matched CE1's signoff figure within 0.1 ps. The
+variant with rebuffering was run once by hand in the same setting.
+
+::
+
+   Iter | Resized | Cloned | Pin swaps |  WNS
+      0 |       0 |      0 |         0 | -21.927
+     10 |       0 |      0 |         9 |  -8.471
+     80 |       4 |      0 |        35 |   1.020
+    130 |      13 |      1 |        49 |   6.668
+   [INFO RSZ-0051] Resized 24 instances: 2 up, 0 up match, 0 down, 22 VT
+   [INFO RSZ-0043] Swapped pins on 52 instances.
+   [INFO RSZ-0049] Cloned 1 instances.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   worst slack max 7.0
+   worst slack min 10.0
+
+The first nine swaps took 13 ps off the worst path. The round runs in the
+release run, where its figures are signoff's.
 
 The released revisions
 ----------------------
