@@ -755,8 +755,8 @@ the video hub's edge. Its function, ports, registers, latencies and port
 budgets are revision B's, and so are its limits, apart from the die. It is
 implemented again from revision B's RTL (its own synthesis, floorplan, grid,
 placement, clock tree and routing), closed at 1.188 GHz by the flow and at
-1.2355 GHz by the ECO revision's timing round 1 on its routed database.
-Releases 1.0 and 1.1 stay as they are.
+1.2355 GHz by a timing round on its routed database. Releases 1.0 and 1.1
+stay as they are.
 
 The die is 188.028 x 118.8 um (22,338 um2, 20.3% below 1.0's 28,018 um2)
 and the core 183.708 x 114.48 um (1.60:1), with 1.0's 2.16 um margin. The
@@ -799,3 +799,10 @@ before the free ones on average at the slow corner, so the flow balances the
 gate tree against the register tree after the build with a buffer at the
 gate tree's root (gated and free means within 12 ps). The nine scan chains
 follow 1.0's rules.
+
+C's timing round at 1.2355 GHz is the ECO revision's round 1 with pin swaps
+and gate cloning allowed (``eco/revision_c_round.tcl``). C's own synthesis
+maps the blend's and the filters' sums as long chains of SLVT majority
+gates, which sizing and threshold swaps cannot speed up, while moving the
+late carry to each gate's fastest input can. Like round 1, it holds the
+clock tree and the grid as routed and adds no rebuffering.
