@@ -67,21 +67,21 @@ hyrrokkin_mc_c,timed_endpoints,35186
 hyrrokkin_mc_c,wire_length_um,380088
 hyrrokkin_mc_c_eco,bench_lanes,2
 hyrrokkin_mc_c_eco,bench_pixels_per_clock,2
-hyrrokkin_mc_c_eco,cell_area_um2,7995.42
+hyrrokkin_mc_c_eco,cell_area_um2,7995.51
 hyrrokkin_mc_c_eco,core_area_um2,21030.9
 hyrrokkin_mc_c_eco,die_area_um2,22337.7
-hyrrokkin_mc_c_eco,eco_touched_pct,0.171649
+hyrrokkin_mc_c_eco,eco_touched_pct,0.0894007
 hyrrokkin_mc_c_eco,excepted_endpoints,370
 hyrrokkin_mc_c_eco,exceptions,16
 hyrrokkin_mc_c_eco,full_rate_share,1
-hyrrokkin_mc_c_eco,hold_slack_ns,0.010023
+hyrrokkin_mc_c_eco,hold_slack_ns,0.009988
 hyrrokkin_mc_c_eco,max_delays_ns,0.80939
 hyrrokkin_mc_c_eco,period_ns,0.80939
-hyrrokkin_mc_c_eco,power_mw,147.341
-hyrrokkin_mc_c_eco,setup_slack_ns,-0.021805
+hyrrokkin_mc_c_eco,power_mw,147.331
+hyrrokkin_mc_c_eco,setup_slack_ns,-0.014516
 hyrrokkin_mc_c_eco,synth_cells,50934
 hyrrokkin_mc_c_eco,timed_endpoints,35186
-hyrrokkin_mc_c_eco,wire_length_um,380107
+hyrrokkin_mc_c_eco,wire_length_um,380098
 hyrrokkin_mc_eco,bench_lanes,2
 hyrrokkin_mc_eco,bench_pixels_per_clock,2
 hyrrokkin_mc_eco,cell_area_um2,7969.6

@@ -11,37 +11,46 @@ flags in STATUS write-one-to-clear. Revision C is revision B implemented
 again in a die 20% smaller, for a chip with less room on the video hub's
 edge.
 
-![Routed layout of run S15](doc/images/layout.png)
+![Routed layout of run S17](doc/images/layout.png)
 
 Routed layout of the base revision, drawn by `flow/image.py` from the
-`final.def` of the release run S15: wires on M3 to M7, cell outlines behind
-them. The two reference windows (eight 128 x 64 register files each,
-mirrored in pairs) sit above their fill pins on the south edge, the vector
-buffer centre-east, and the logic above.
+`final.def` of the release run S17 (the same file as S15's, byte for
+byte): wires on M3 to M7, cell outlines behind them. The two reference
+windows (eight 128 x 64 register files each, mirrored in pairs) sit above
+their fill pins on the south edge, the vector buffer centre-east, and the
+logic above. Revision C's layout is in `runs/revision_c.rst`.
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is commit a64efb4.** One `make signoff` from a clean checkout
-of that commit (run S15, 222 minutes, every pipeline ending without a
-failure) rebuilt the base, ran the timing ECO and both revision B rounds on
-its routed database, ran the project's own checks on each of the four
-revisions, signed all four off and wrote their hand-off views. The commits
-after it add records, documents and the CI entry's install of `patch` and
-`rsync`; no input of the build changed. Release 1.0 (5c60274, run S14) is
-the base and ECO revisions alone, and S15 repeated every figure of both.
+**Release 1.2 is commit e0d44bf.** One `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of that commit (run S17, `runs/s17.rst`) built the
+revisions in a single make: the base and revision C from RTL, the ECO
+round, both revision B rounds and C's own timing round, with the project's
+own checks, `signoff run` and hand-off views of each. It ran 255 minutes.
+Revision B's detailed route was killed by the kernel for memory, because
+`signoff run --release` of three revisions had been started beside it, so
+neither revision B round finished in that make. A second make of
+`release-b release-b-eco` in the same checkout and build folder reran only
+those two pipelines. The `--release` runs of the base and the ECO revision
+were stopped to give it room. The commits after e0d44bf add records and
+documents only.
 
-| Revision | Core clock | Start | `make signoff` (S15) | `signoff run --release` |
+| Revision | Core clock | Start | `make signoff` (S17) | `signoff run --release` (S17) |
 |---|---|---|---|---|
-| base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| ECO (round E3) | 1.2355 GHz (809.39 ps) | base, timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B (round B2) | 1.188 GHz (841.75 ps) | base, functional round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B at ECO (round BE1) | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | not run (stopped, see below) |
+| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | SIGNOFF PASS, 29 checks | not run (stopped, see below) |
+| B | 1.188 GHz (841.75 ps) | base, functional round | route killed for memory; second make in the same checkout, see below | not run |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | not reached in the first make; second make, see below | not run |
+| C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | see below |
 
-**Signed off:** all four revisions, by the machine's `signoff` command, with
-an empty pending list at the time. What was noticed and left as it is (none of it fails
-a check) is listed under Known limitations.
+**Signed off in S17:** the base, the ECO revision and revision C at 1.188 GHz. **Not signed off:** revision C at 1.2355 GHz,
+whose setup misses by 14.5 ps after the second of the three attempts
+that the requirements ask for (listed in `signoff/pending`, below).
+Release 1.1 (a64efb4, run S15) signed off the four shipping revisions, and
+S17 rebuilt the base byte for byte.
 
-## Revision C, toward release 1.2
+## Revision C
 
 Revision C has revision B's function and ports in a die of 188.028 x
 118.8 um (22,338 um2, 20.3% below 1.0's 28,018 um2, within the
@@ -50,21 +59,17 @@ specification's 22,400 um2), implemented again from revision B's RTL
 reading of 1.0's global route by region, which showed the window channels
 full and the logic above the macros with room, so C keeps 1.0's macro row
 and channels and shrinks the logic region (`runs/revision_c.rst`, with six
-placement trials). Its figures so far come from development runs in the
-working build folder, not yet from a clean release run.
+placement trials).
 
-| Revision | Core clock | Start | Run | `signoff run` |
-|---|---|---|---|---|
-| C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | CR1 (flow of 22fda0d) | SIGNOFF PASS, 28 checks (`--record`, which wrote its row) |
-| C at ECO | 1.2355 GHz (809.39 ps) | C, timing round 1 | CE1 | SIGNOFF OPEN: setup -21.8 ps on 16 endpoints, listed in `signoff/pending` |
-
-**Open:** C at 1.2355 GHz misses setup by 21.8 ps. C's own synthesis of
-revision B's RTL maps the blend and filter sums about 45 ps slower than
-1.0's netlist, and round 1, which only sizes cells and swaps thresholds,
-recovered nothing on the blend's carry into the output FIFO (70 cells
-resized). This is the first of the attempts that the requirements ask for
-before a target may stand as missed. Release 1.2, one clean run of all six
-revisions, has not been made yet.
+**Open:** C at 1.2355 GHz misses setup by 14.5 ps on the blend's carry
+into the output FIFO. C's own synthesis maps the blend and filter sums as
+ripple chains of majority gates, about 45 ps slower than 1.0's netlist.
+Round 1 (CE1, sizes and thresholds only) left -21.8 ps. C's own round
+(`eco/revision_c_round.tcl`, which adds pin swaps and gate cloning) was
+estimated at +7.0 ps before its route (CT1) but read -14.5 ps after it in
+S17, because the estimate kept the swapped nets' old wires. The third attempt,
+C's synthesis of the sums, needs C's flow from synthesis and has not been
+run.
 
 ## Targets
 
@@ -98,26 +103,30 @@ on them is an estimate (see the integration notes, section "SRAM views").
 
 ### Targets of revision C
 
-Figures are signoff's from runs CR1 (C at 1.188 GHz) and CE1 (round 1 on
-CR1 at 1.2355 GHz) in the working build folder, flow of commit 22fda0d,
-unless the last column names a script. 1.0's figure from S15 is given for
-comparison.
+Figures are signoff's from the release run S17 (commit e0d44bf), unless the
+last column names a script. C's final database in S17 is CR1's byte for
+byte (flow of 22fda0d), so its column holds for both runs. 1.0's figure
+from S15 is given for comparison.
 
-| Target | Specified | C (CR1) | C at ECO (CE1) | 1.0 (S15) | Measured by |
+| Target | Specified | C (S17, CR1) | C at ECO (S17) | 1.0 (S15) | Measured by |
 |---|---|---|---|---|---|
 | Die area | at most 22,400 um2, about 1.6:1, long edge south | 22,338 um2, 188.028 x 118.8 um, core 1.60:1 | same | 28,018 um2 | goals, placement |
-| Setup at SS, 5% OCV, 3% uncertainty | met | +9.5 ps | **-21.8 ps** (16 endpoints) | +35.6 / +7.6 ps | slack |
-| Hold at FF / SS | met | +6.8 / +22.3 ps | +10.0 / +21.5 ps | +8.6 / +14.7 ps | slack |
-| Port skew | at most 5% of the period | 27.7 ps (42.1) | 27.9 ps (40.5) | 27.4 ps | clocks |
+| Setup at SS, 5% OCV, 3% uncertainty | met | +9.5 ps | **-14.5 ps** (10 endpoints) | +35.6 / +7.6 ps | slack |
+| Hold at FF / SS | met | +6.8 / +22.3 ps | +10.0 / +21.7 ps | +8.6 / +14.7 ps | slack |
+| Port skew, worst corner | at most 5% of the period | 29.1 ps (42.1) | 27.9 ps (40.5) | 27.4 ps | clocks |
 | Clock-pin slew at TT | at most 60 ps | 45.5 ps | 45.5 ps | 52.6 ps | clocks |
 | Static IR drop, VDD / VSS | at most 3% per rail | 2.01 / 2.28% | 2.06 / 2.36% | 2.00 / 2.09% | ir |
-| SLVT share | at most 25% | 14.0% | 14.2% | 13.3% | `scripts/check_floorplan.tcl` |
-| ECO touch | at most 4% of instances | -- | 93 of 55,946 (0.17%) | 0.01% | `scripts/eco_touch.tcl` |
-| Frozen pins, outline, grid, tree, M8 to M9 | unchanged against CR1 | -- | 0 changes; 48,949 supply shapes equal | -- | frozen, `scripts/grid_unchanged.tcl` |
+| SLVT share | at most 25% | 14.0% | 14.1% | 13.3% | `scripts/check_floorplan.tcl` |
+| ECO touch | at most 4% of instances | -- | 49 of 55,946 (0.09%) | 0.01% | `scripts/eco_touch.tcl` |
+| Frozen pins, outline, logic, grid, tree, M8 to M9 | unchanged against C's routed database | -- | 0 changes; 48,949 supply shapes equal | -- | frozen, `scripts/grid_unchanged.tcl` |
 | Full-rate share | at least 0.99 | 1.00 | 1.00 | 1.00 | bench |
-| Routed instances, utilization | (own figures) | 55,928, 63.6% | 55,951, 63.6% | 55,457, 50.3% | placement |
-| Hold buffers | (own figure) | 1,605 | 1,628 | 1,521 | `scripts/hold_buffers.tcl` |
+| Routed instances, utilization | (own figures) | 55,928, 63.6% | 55,953, 63.6% | 55,457, 50.3% | placement |
+| Hold buffers | (own figure) | 1,605 | 1,627 | 1,521 | `scripts/hold_buffers.tcl` |
 | Power | (own figure) | 143.6 mW (macros 114.2) | 147.3 mW (116.7) | 143.3 mW | power |
+
+C's round touched 49 cells: 25 added (the 23 hold buffers and the
+clone among them), 24 resized, and 52 cells had like pins swapped, which the touch
+count leaves out and the frozen logic check allows.
 
 ## Other figures
 
@@ -193,7 +202,7 @@ resets, port budgets, supplies, the model comparison and rebuilding.
   not during video traffic, and no mutant draw has hit the sticky bits in
   `mc_ahb_regs` or the pending bits (verification plan). The bench is held
   as released while revision C is built, so these stay open.
-- Revision C at 1.2355 GHz misses setup by 21.8 ps (above and
+- Revision C at 1.2355 GHz misses setup by 14.5 ps (above and
   `signoff/pending`). Its 1.188 GHz margin is 9.5 ps against the base's
   35.6 ps, set by its own synthesis, not by the smaller floorplan
   (`runs/revision_c.rst`).
@@ -214,7 +223,8 @@ the routed base by query.
 
 ## Sign-off
 
-In S15, `signoff run` ended in SIGNOFF PASS on each revision: lock, design,
+In S15, `signoff run` ended in SIGNOFF PASS on each of the four
+revisions of release 1.1: lock, design,
 bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
 slack, clocks, electrical, sdc, constrained, exceptions and goals, and
@@ -231,7 +241,8 @@ seen failing on a bad input (records in `runs/`).
 
 The grid and the clock-tree structure are frozen for the rounds (see the
 specification's Clock trees and Power sections). `signoff/pending` holds one row, revision C's setup miss at 1.2355 GHz; nothing of the four released revisions is pending.
-The release run is recorded in `runs/s15.rst`, revision B's rounds in
+Release 1.1's run is recorded in `runs/s15.rst`, release 1.2's in
+`runs/s17.rst`, revision C in `runs/revision_c.rst`, revision B's rounds in
 `runs/revision_b.rst`, the worst paths in `runs/worst_paths.rst`, and the
 runs table is `runs/runs.rst`.
 
@@ -257,9 +268,9 @@ four-state reset simulation and the scan shift through every chain of the
 placed netlist (`scripts/`), `signoff run --only
 design,bench,coverage,mutants` on revision B's patched copy, and revision
 C's synthesis and placement with its floorplan check and `signoff run
---early`. The four parts run side by side. Clean-clone runs of 4144874
-and 3dadbb2 took 15.8 and 15.9 minutes, the first while two detailed
-routes shared the machine.
+--early`. The four parts run side by side. Clean-clone runs of 4144874,
+3dadbb2 and 7db94a0 took 15.8, 15.9 and 14.1 minutes, the first and the
+last while detailed routes shared the machine.
 
 `make signoff` runs one pipeline for each of the six revisions in a single
 make: the base's flow to GDS (synthesis, floorplan, placement, clock tree,
@@ -267,7 +278,7 @@ routing, the post-route ECO stage, final views) with its own checks,
 `signoff run` and views; the timing round (`eco/round1.tcl` through the
 post-route stage) with its checks, sign-off and views; the two revision B
 rounds (`eco/revision_b_base.tcl`, `eco/revision_b_eco.tcl`) likewise; and
-revision C's own flow beside the base's, then its round 1 (`make
+revision C's own flow beside the base's, then C's own round (`make
 signoff-c` runs C's two alone). Detailed routes and the router's full-chip
 check take turns on a machine-wide lock (`ROUTE_LOCK`, held by flock around
 the route itself), because each takes 20 to 33 GB, and every other stage
