@@ -340,8 +340,9 @@ variant with rebuffering was run once by hand in the same setting.
    worst slack max 7.0
    worst slack min 10.0
 
-The first nine swaps took 13 ps off the worst path. The round runs in the
-release run, where its figures are signoff's.
+The first nine swaps took 13 ps off the worst path. In the release run S17
+the same round read -14.5 ps after its detailed route, because the
+estimate had kept the swapped nets' old wires (``runs/s17.rst``).
 
 The released revisions
 ----------------------

@@ -76,6 +76,11 @@ CR1  22fda0d  post-route    55928  +9.5      0         +7.8       --        0   
 CR1  22fda0d  sign-off      55928  +9.5      0         +6.8       0         0     --        revision_c
 CE1  22fda0d  ECO sign-off  55951  -21.8     -126.4    +10.0      0         0     --        revision_c
 S16  e87d734  post-route    55457  +35.6     0         +8.8       --        0     --        revision_c
+CT1  e0d44bf  ECO estimate  55928  +7.0      0         +10.0      --        --    --        revision_c
+S17  e0d44bf  sign-off      55457  +35.6     0         +8.6       0         0     --        s17
+S17  e0d44bf  C sign-off    55928  +9.5      0         +6.8       0         0     --        s17
+S17  e0d44bf  C release     55928  +9.5      0         +6.8       0         0     --        s17
+S17  e0d44bf  CE sign-off   55953  -14.5     -69.1     +10.0      0         0     --        s17
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 CP1 to CP6 are revision C's outline and arrangement trials, CR1 C's flow at
@@ -83,7 +88,8 @@ CP1 to CP6 are revision C's outline and arrangement trials, CR1 C's flow at
 folder. Their cell count is C's own synthesis, and CP placement rows give
 overflow from a global route of the placed database. S16 is the base
 rebuilt from a clean checkout of e87d734 beside CR1, byte for byte equal to
-S15.
+S15. CT1 is C's own round estimated before its detailed route, and S17
+release 1.2's run (the base, C, and C's round as CE).
 
 Cells is the synthesized cell count on rows up to the clock tree and
 global route, and the routed instance count (signoff's placed cells,
