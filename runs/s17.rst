@@ -48,7 +48,8 @@ ECO (E)      809.39 ps    SIGNOFF PASS, 29 checks                     stopped (m
 B            841.75 ps    route killed; second make                   not run
 B at ECO     809.39 ps    not reached; second make                    not run
 C            841.75 ps    SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
-C at ECO     809.39 ps    SIGNOFF OPEN, 28 pass, slack open           see the section below
+C at ECO     809.39 ps    SIGNOFF OPEN, 28 pass, slack open           SIGNOFF FAIL, 29 pass,
+                                                                          slack
 ===========  ===========  ==========================================  ==========================
 
 Own checks failed: none on the base, E, C or C at ECO (floorplan check,
@@ -71,8 +72,10 @@ Touch                                --         0.01%      --           0.09%
 
 After the first make, the ``--release`` runs of the base, E and C were
 started beside B's detailed route. The kernel killed the router (20 GB
-resident) for memory. C's ``--release`` run had ended with SIGNOFF PASS;
+resident) for memory. C's ``--release`` run had ended with SIGNOFF PASS (29 checks);
 the base's and E's were stopped by hand to give the second make room.
+C at ECO's ``--release`` run, made during B's second route, failed only
+slack, the open item, which the release bars do not let stand.
 
 Released revisions rebuilt
 --------------------------

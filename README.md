@@ -42,7 +42,7 @@ documents only.
 | B | 1.188 GHz (841.75 ps) | base, functional round | route killed for memory; second make in the same checkout, see below | not run |
 | B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | not reached in the first make; second make, see below | not run |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | see below |
+| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | SIGNOFF FAIL: 29 pass, slack fails, as an open item must under the release bars |
 
 **Signed off in S17:** the base, the ECO revision and revision C at 1.188 GHz. **Not signed off:** revision C at 1.2355 GHz,
 whose setup misses by 14.5 ps after the second of the three attempts
