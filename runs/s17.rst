@@ -31,6 +31,7 @@ C: post-route stage             72          33 waiting
 E round                         69          30 waiting
 C's own round                   72          35 waiting; routed clean in one pass
 B round                         --          killed for memory in its detailed route
+B round, second make            40          18:10 to 18:50, 0 router violations
 ==============================  ==========  ==============================================
 
 Six detailed routes took turns, and each waited 23 to 35 minutes for the
@@ -144,6 +145,18 @@ Each detailed route held 20 to 22 GB. The OOM kill came between samples,
 with three ``--release`` runs and C at ECO's sign-off beside B's route.
 The route lock keeps routes apart but not the sign-off runs, so a release
 must not start extra sign-off runs while a route holds the lock.
+
+Revision B, second make
+-----------------------
+
+``make -k -j 2 release-b release-b-eco SIGNOFF_ARGS=--record`` in the same
+checkout and build folder, from 18:10. Every stage key of the base
+matched, so only the two revision B pipelines ran. B's round routed clean
+in one pass with setup +35.6 ps and hold +8.6 ps on the flow's
+extraction, as in S15, and its own checks (floorplan, scan shift, reset
+simulation, hold buffers, ``eco_touch``, ``grid_unchanged``) passed. Its
+sign-off and the B at ECO round were still running when this record was
+written, so their verdicts are not in it.
 
 What was not checked
 --------------------

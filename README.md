@@ -39,8 +39,8 @@ documents only.
 |---|---|---|---|---|
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | not run (stopped, see below) |
 | ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | SIGNOFF PASS, 29 checks | not run (stopped, see below) |
-| B | 1.188 GHz (841.75 ps) | base, functional round | route killed for memory; second make in the same checkout, see below | not run |
-| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | not reached in the first make; second make, see below | not run |
+| B | 1.188 GHz (841.75 ps) | base, functional round | route killed for memory; the second make's round routed clean (setup +35.6 ps) and its own checks passed; its sign-off had not ended when this was written | not run |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | not reached in the first make; running in the second make when this was written | not run |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | SIGNOFF FAIL: 29 pass, slack fails, as an open item must under the release bars |
 
