@@ -155,8 +155,8 @@ matched, so only the two revision B pipelines ran. B's round routed clean
 in one pass with setup +35.6 ps and hold +8.6 ps on the flow's
 extraction, as in S15, and its own checks (floorplan, scan shift, reset
 simulation, hold buffers, ``eco_touch``, ``grid_unchanged``) passed. Its
-sign-off and the B at ECO round were still running when this record was
-written, so their verdicts are not in it.
+sign-off gave SIGNOFF PASS, 29 checks. The B at ECO round was still
+running when this record was written, so its verdict is not in it.
 
 What was not checked
 --------------------

@@ -39,12 +39,12 @@ documents only.
 |---|---|---|---|---|
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | not run (stopped, see below) |
 | ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | SIGNOFF PASS, 29 checks | not run (stopped, see below) |
-| B | 1.188 GHz (841.75 ps) | base, functional round | route killed for memory; the second make's round routed clean (setup +35.6 ps) and its own checks passed; its sign-off had not ended when this was written | not run |
+| B | 1.188 GHz (841.75 ps) | base, functional round | route killed for memory; second make in the same checkout: SIGNOFF PASS, 29 checks, own checks passed | not run |
 | B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | not reached in the first make; running in the second make when this was written | not run |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | SIGNOFF FAIL: 29 pass, slack fails, as an open item must under the release bars |
 
-**Signed off in S17:** the base, the ECO revision and revision C at 1.188 GHz. **Not signed off:** revision C at 1.2355 GHz,
+**Signed off in S17:** the base, the ECO revision, revision B (second make) and revision C at 1.188 GHz. **Not signed off:** revision C at 1.2355 GHz,
 whose setup misses by 14.5 ps after the second of the three attempts
 that the requirements ask for (listed in `signoff/pending`, below).
 Release 1.1 (a64efb4, run S15) signed off the four shipping revisions, and
