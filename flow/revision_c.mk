@@ -85,15 +85,16 @@ signoff-c: revision-b-source
 
 # Outline and arrangement trials
 # A trial is a settings file in flow/hyrrokkin_mc_c/trials that changes C's
-# settings. It runs from C's synthesis through the clock tree in a folder of
-# its own, then global routing reports usage by region.
+# settings. It runs C's synthesis with those settings through the clock tree
+# in a folder of its own, then global routing reports usage by region.
 TRIAL ?= arrangement
 TRIAL_DIR := build/$(DESIGN)_c_trial_$(TRIAL)
 .PHONY: c-trial
 c-trial: revision-b-source
-	$(C_MAKE) synth
 	@mkdir -p $(TRIAL_DIR)
-	cp $(C_DIR)/synth.v $(TRIAL_DIR)/synth.v
+	env BUILD_DIR=$(TRIAL_DIR) BLOCK_CONFIG=flow/$(DESIGN)_c/trials/$(TRIAL).tcl \
+		RTL_FILES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REVB_SRC)/design.json)" \
+		yosys -c flow/synth.tcl > $(TRIAL_DIR)/synth.log 2>&1
 	env BUILD_DIR=$(TRIAL_DIR) BLOCK_CONFIG=flow/$(DESIGN)_c/trials/$(TRIAL).tcl sh -c '\
 		$(OPENROAD) flow/floorplan.tcl > $(TRIAL_DIR)/floorplan.log 2>&1 && \
 		ODB=$(TRIAL_DIR)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(TRIAL_DIR)/check_floorplan.log 2>&1 && \

@@ -11,8 +11,23 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # Elaborate
-read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
+# A block may name modules (glob patterns) that ABC maps on their own, with
+# LVT and RVT only. Mapped with the whole flat design, a module's cones are
+# relaxed to the depth of the design's deepest cone; mapped alone, only to
+# its own. They are flattened once mapped.
+if {![info exists synth_kept_modules]} {
+    set synth_kept_modules {}
+}
+if {[llength $synth_kept_modules]} {
+    read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design {*}$rtl_files
+} else {
+    read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$rtl_files
+}
 hierarchy -check -top $design
+foreach pattern $synth_kept_modules {
+    select -assert-any $pattern
+    setattr -mod -set keep_hierarchy 1 $pattern
+}
 
 # Generic synthesis
 set extra_map [list -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
@@ -44,8 +59,23 @@ set lib_args {}
 foreach lib $cell_libs {
     lappend lib_args -liberty $lib
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
-    -constr $out/abc.constr -D $core_period
+if {[llength $synth_kept_modules]} {
+    set kept_args {}
+    foreach lib $cell_libs {
+        if {![string match *_SLVT_* $lib]} {
+            lappend kept_args -liberty $lib
+        }
+    }
+    abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$kept_args {*}$dont_use_args \
+        -constr $out/abc.constr -D $core_period A:keep_hierarchy
+    abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+        -constr $out/abc.constr -D $core_period A:keep_hierarchy %n
+    setattr -mod -unset keep_hierarchy
+    flatten
+} else {
+    abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+        -constr $out/abc.constr -D $core_period
+}
 
 # Clean-up and ties
 splitnets

@@ -344,6 +344,92 @@ The first nine swaps took 13 ps off the worst path. In the release run S17
 the same round read -14.5 ps after its detailed route, because the
 estimate had kept the swapped nets' old wires (``runs/s17.rst``).
 
+C's synthesis of the blend (trial CS1)
+--------------------------------------
+
+The third attempt goes to the cause that the paths show: C's synthesis
+maps the blend's final sum (``sum_b1 + carry_b1``, the carry-save tree's
+two rows) as a ripple chain of majority gates. ``flow/synth.tcl`` maps the
+whole flat design in one ABC run, whose ``&nf`` maps every cone for the best
+delay that the design as a whole allows and then recovers area. The bound
+is set by the design's deepest cone, so the blend's sum, shallower than
+that cone, is relaxed into a ripple chain. The ABC script takes no delay
+target for its mapping, which is why a tighter ``-D`` gave the same netlist
+(CR1 above).
+
+Trial CS1 (``flow/hyrrokkin_mc_c/trials/blend_kept.tcl``) keeps the blend
+units as modules through synthesis (``synth_kept_modules``, a new block
+setting that ``flow/synth.tcl`` reads; no shipping revision sets it), maps
+them in an ABC run of their own with LVT and RVT only, maps the rest as
+before, and flattens once mapped. With no setting the script takes the same
+path as before: the base's ``synth.v`` from it has the SHA-256 of the
+base's (e236b618). A pattern that names no module stops synthesis
+(``mc_blendx*`` was tried and stopped it).
+
+Zero-wire slack at 809.39 ps (``scripts/zero_wire_paths.tcl`` on each
+``synth.v``, SS, no wires), worst setup slack of the core clock by
+register group:
+
+===================  ==========  ==========  ==========
+Group                1.0's base  C (CR1)     C, CS1
+===================  ==========  ==========  ==========
+FIFO pixel register  120.6 ps    80.5 ps     139.6 ps
+blend registers      116.0 ps    84.5 ps     239.7 ps
+filter registers     80.1 ps     30.3 ps     139.1 ps
+whole core clock     80.1 ps     18.4 ps     103.4 ps
+cells                --          50,952      51,767
+SLVT share           --          12.6%       17.1%
+===================  ==========  ==========  ==========
+
+The filters gain as well, though they are still mapped with the rest: with
+the blend's tree out of the flat run, the deepest cone there is shallower,
+and so is the bound. Kept with the filters as well, the blends and filters
+took 2,387 more cells than CR1's synthesis (4.7%); mapped with all three
+thresholds, the blend alone took the SLVT share to 22.1%. CS1 keeps the
+blend only, with 815 more cells (1.6%).
+
+CS1 then ran C's floorplan, placement and clock tree stages with C's
+settings in a folder of its own, and the global-route usage by region
+(``scripts/congestion_regions.tcl``) on its tree database. Figures are the
+tree stage's own (``cts_summary.txt``):
+
+==========================  ==============  ==============
+At the clock-tree stage     C (CR1)         C, CS1
+==========================  ==============  ==============
+setup at 841.75 ps          +7.0 ps         +30.0 ps
+setup at 809.39 ps          -24.4 ps        -1.3 ps
+TNS at 809.39 ps            -416.8 ps       -4.4 ps
+hold at FF                  +5.1 ps         -19.3 ps
+hold buffers                1,446           1,429
+design area, utilization    13,332 um2,     13,267 um2,
+                            63%             63%
+global route                --              24.1%, 0 ovfl
+==========================  ==============  ==============
+
+At the ECO period CS1 is 23 ps better than CR1 at this stage, and better
+than 1.0's base at its own tree (-8.1 ps). Its hold at FF is on the vector
+port's link registers (``vec_data`` to ``u_vectors.link_data``), whose
+clock arrives 60 ps after the port's budget: the tree repair had ended at
++10.0 ps, and the miss appears only after its legalization. The route
+stage repairs hold again; whether it meets this one is not shown, because
+CS1 was not routed.
+
+CS1 was not routed in this round. Its route, post-route stage and round
+need three detailed routes, which would have taken turns with the eight of
+the release run S18 on the route lock and lengthened that run by about an
+hour and a half; a route beside S18's without the lock would have risked the
+memory that stopped S17's revision B. C's configurations stay on CR1's
+synthesis, and the miss at 1.2355 GHz stays listed, with the third attempt
+judged at the clock tree only.
+
+.. figure:: images/revision_c_cs1_place.png
+
+   CS1 placement (``flow/image.py``).
+
+.. figure:: images/revision_c_cs1_usage.png
+
+   CS1 global route, all layers (``scripts/congestion_image.py``).
+
 The released revisions
 ----------------------
 
