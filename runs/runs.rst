@@ -81,6 +81,7 @@ S17  e0d44bf  sign-off      55457  +35.6     0         +8.6       0         0   
 S17  e0d44bf  C sign-off    55928  +9.5      0         +6.8       0         0     --        s17
 S17  e0d44bf  C release     55928  +9.5      0         +6.8       0         0     --        s17
 S17  e0d44bf  CE sign-off   55953  -14.5     -69.1     +10.0      0         0     --        s17
+CS1  9172a17  clock tree    51767  +30.0     0         -19.3      0         --    13267     revision_c
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 CP1 to CP6 are revision C's outline and arrangement trials, CR1 C's flow at
@@ -89,7 +90,10 @@ folder. Their cell count is C's own synthesis, and CP placement rows give
 overflow from a global route of the placed database. S16 is the base
 rebuilt from a clean checkout of e87d734 beside CR1, byte for byte equal to
 S15. CT1 is C's own round estimated before its detailed route, and S17
-release 1.2's run (the base, C, and C's round as CE).
+release 1.2's run (the base, C, and C's round as CE). CS1 is C with the
+blend mapped by ABC on its own, through the clock tree and a global route
+of its tree database; at the ECO period its tree stage reads -1.3 ps
+(TNS -4.4 ps), against CR1's -24.4 ps.
 
 Cells is the synthesized cell count on rows up to the clock tree and
 global route, and the routed instance count (signoff's placed cells,
