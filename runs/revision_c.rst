@@ -418,9 +418,12 @@ CS1 was not routed in this round. Its route, post-route stage and round
 need three detailed routes, which would have taken turns with the eight of
 the release run S18 on the route lock and lengthened that run by about an
 hour and a half; a route beside S18's without the lock would have risked the
-memory that stopped S17's revision B. C's configurations stay on CR1's
-synthesis, and the miss at 1.2355 GHz stays listed, with the third attempt
-judged at the clock tree only.
+memory that stopped S17's revision B. A routed run of CS1 was set to start
+after S18's last round and was stopped before it began, because S18's
+sign-off runs had to be made again by hand (``runs/s18.rst``) and needed
+the machine's memory. C's configurations stay on CR1's synthesis, and the
+miss at 1.2355 GHz stays listed, with the third attempt judged at the clock
+tree only.
 
 .. figure:: images/revision_c_cs1_place.png
 
