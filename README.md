@@ -11,44 +11,47 @@ flags in STATUS write-one-to-clear. Revision C is revision B implemented
 again in a die 20% smaller, for a chip with less room on the video hub's
 edge.
 
-![Routed layout of run S17](doc/images/layout.png)
+![Routed layout of run S18](doc/images/layout.png)
 
 Routed layout of the base revision, drawn by `flow/image.py` from the
-`final.def` of the release run S17 (the same file as S15's, byte for
-byte): wires on M3 to M7, cell outlines behind them. The two reference
+`final.def` of the release run S18 by `make build/hyrrokkin_mc/final.png`
+in its checkout (the DEF is S15's and S17's byte for byte, and so is the
+picture): wires on M3 to M7, cell outlines behind them. The two reference
 windows (eight 128 x 64 register files each, mirrored in pairs) sit above
 their fill pins on the south edge, the vector buffer centre-east, and the
 logic above. Revision C's layout is in `runs/revision_c.rst`.
 
 ## Release 1.2
 
-**Release 1.2 is commit e0d44bf.** One `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of that commit (run S17, `runs/s17.rst`) built the
-revisions in a single make: the base and revision C from RTL, the ECO
-round, both revision B rounds and C's own timing round, with the project's
-own checks, `signoff run` and hand-off views of each. It ran 255 minutes.
-Revision B's detailed route was killed by the kernel for memory, because
-`signoff run --release` of three revisions had been started beside it, so
-neither revision B round finished in that make. A second make of
-`release-b release-b-eco` in the same checkout and build folder reran only
-those two pipelines. The `--release` runs of the base and the ECO revision
-were stopped to give it room. The commits after e0d44bf add records and
-documents only.
+**Release 1.2 is commit b3feef8.** One `make signoff` from a clean checkout
+of that commit (run S18, `runs/s18.rst`, 4 h 53 min) built the six
+revisions in a single make: the base and revision C from RTL, the ECO round,
+both revision B rounds and C's own timing round, with the project's own
+checks and hand-off views of each. That make was given
+`SIGNOFF_ARGS="--record --release"`, a pair that signoff refuses, so its
+`signoff run` steps stopped with SIGNOFF ERROR at once. Each revision's
+sign-off was then made by its own target, `make release-NAME
+SIGNOFF_ARGS=--record`, in the same checkout and build folder (every stage
+key matched, so only the own checks and `signoff run` ran again), and
+`signoff run --release` followed for each. The commits after b3feef8 add a
+synthesis trial of revision C that no shipping revision uses (CS1, below),
+records and documents.
 
-| Revision | Core clock | Start | `make signoff` (S17) | `signoff run --release` (S17) |
+| Revision | Core clock | Start | `make release-NAME` (S18) | `signoff run --release` (S18) |
 |---|---|---|---|---|
-| base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | not run (stopped, see below) |
-| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | SIGNOFF PASS, 29 checks | not run (stopped, see below) |
-| B | 1.188 GHz (841.75 ps) | base, functional round | route killed for memory; second make in the same checkout: SIGNOFF PASS, 29 checks, own checks passed | not run |
-| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | not reached in the first make; running in the second make when this was written | not run |
+| base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| B | 1.188 GHz (841.75 ps) | base, functional round | B_VER | B_REL |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | BE_VER | BE_REL |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | SIGNOFF FAIL: 29 pass, slack fails, as an open item must under the release bars |
+| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | CE_REL |
 
-**Signed off in S17:** the base, the ECO revision, revision B (second make) and revision C at 1.188 GHz. **Not signed off:** revision C at 1.2355 GHz,
-whose setup misses by 14.5 ps after the second of the three attempts
-that the requirements ask for (listed in `signoff/pending`, below).
-Release 1.1 (a64efb4, run S15) signed off the four shipping revisions, and
-S17 rebuilt the base byte for byte.
+Own checks failed on none of the six (floorplan check, scan shift, reset
+simulation, hold buffers, worst paths at SS and FF, `eco_touch` and
+`grid_unchanged` on the rounds); views were written by make for all six.
+**Signed off in S18:** SIGNED. **Not signed off:** revision C at
+1.2355 GHz, whose setup misses by 14.5 ps (listed in `signoff/pending`,
+below). S18 rebuilt the base byte for byte as S15, and C as CR1 and S17.
 
 ## Revision C
 
@@ -67,9 +70,14 @@ ripple chains of majority gates, about 45 ps slower than 1.0's netlist.
 Round 1 (CE1, sizes and thresholds only) left -21.8 ps. C's own round
 (`eco/revision_c_round.tcl`, which adds pin swaps and gate cloning) was
 estimated at +7.0 ps before its route (CT1) but read -14.5 ps after it in
-S17, because the estimate kept the swapped nets' old wires. The third attempt,
-C's synthesis of the sums, needs C's flow from synthesis and has not been
-run.
+S17 and S18, because the estimate kept the swapped nets' old wires. The
+third attempt goes to the cause: mapped with the whole flat design, ABC
+relaxes the blend's final sum to the depth of the design's deepest cone.
+Trial CS1 maps the blend units on their own (`synth_kept_modules` in
+`flow/synth.tcl`, set only by `flow/hyrrokkin_mc_c/trials/blend_kept.tcl`)
+and at the clock tree reads -1.3 ps at 809.39 ps against CR1's -24.4 ps
+there, with 815 more cells and no global-route overflow. It has not been
+routed, so C's configurations and S18 keep CR1's synthesis.
 
 ## Targets
 
@@ -103,12 +111,13 @@ on them is an estimate (see the integration notes, section "SRAM views").
 
 ### Targets of revision C
 
-Figures are signoff's from the release run S17 (commit e0d44bf), unless the
-last column names a script. C's final database in S17 is CR1's byte for
-byte (flow of 22fda0d), so its column holds for both runs. 1.0's figure
+Figures are signoff's from the release runs S17 (commit e0d44bf) and S18
+(commit b3feef8), which read the same, unless the last column names a
+script. C's final database in S17 and S18 is CR1's byte for
+byte (flow of 22fda0d), so its column holds for all three. 1.0's figure
 from S15 is given for comparison.
 
-| Target | Specified | C (S17, CR1) | C at ECO (S17) | 1.0 (S15) | Measured by |
+| Target | Specified | C (S17, S18, CR1) | C at ECO (S17, S18) | 1.0 (S15) | Measured by |
 |---|---|---|---|---|---|
 | Die area | at most 22,400 um2, about 1.6:1, long edge south | 22,338 um2, 188.028 x 118.8 um, core 1.60:1 | same | 28,018 um2 | goals, placement |
 | Setup at SS, 5% OCV, 3% uncertainty | met | +9.5 ps | **-14.5 ps** (10 endpoints) | +35.6 / +7.6 ps | slack |
