@@ -69,7 +69,7 @@ Revision     Period       ``make release-NAME --record`` (S18)        ``signoff 
 ===========  ===========  ==========================================  ==========================
 base         841.75 ps    SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
 ECO (E)      809.39 ps    SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
-B            841.75 ps    SIGNOFF PASS, 29 checks                     B_REL
+B            841.75 ps    SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
 B at ECO     809.39 ps    BE_VER                                      BE_REL
 C            841.75 ps    SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
 C at ECO     809.39 ps    SIGNOFF OPEN, 28 pass, slack open           SIGNOFF FAIL, 29 pass,
