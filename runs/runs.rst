@@ -85,6 +85,7 @@ CS1  9172a17  clock tree    51767  +30.0     0         -19.3      0         --  
 S18  b3feef8  sign-off      55457  +35.6     0         +8.6       0         0     --        s18
 S18  b3feef8  ECO sign-off  55457  +7.6      0         +8.6       0         0     --        s18
 S18  b3feef8  B sign-off    55504  +35.6     0         +8.5       0         0     --        s18
+S18  b3feef8  BE sign-off   55504  +7.6      0         +8.4       0         0     --        s18
 S18  b3feef8  C sign-off    55928  +9.5      0         +6.8       0         0     --        s18
 S18  b3feef8  CE sign-off   55953  -14.5     -69.1     +10.0      0         0     --        s18
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======

@@ -70,7 +70,7 @@ Revision     Period       ``make release-NAME --record`` (S18)        ``signoff 
 base         841.75 ps    SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
 ECO (E)      809.39 ps    SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
 B            841.75 ps    SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
-B at ECO     809.39 ps    BE_VER                                      BE_REL
+B at ECO     809.39 ps    SIGNOFF PASS, 29 checks                     BE_REL
 C            841.75 ps    SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
 C at ECO     809.39 ps    SIGNOFF OPEN, 28 pass, slack open           SIGNOFF FAIL, 29 pass,
                                                                           slack
@@ -83,19 +83,19 @@ reset simulation, hold buffers, worst paths at SS and FF, and
 ``eco_touch`` and ``grid_unchanged`` on the rounds). Views were written by
 the first make for all six, every Liberty read back clean.
 
-===================================  =========  =========  =========  ===========  =============
-Figure                               Base       E          B          C            C at ECO
-===================================  =========  =========  =========  ===========  =============
-Setup at SS (ps)                     +35.6      +7.6       +35.6      +9.5         -14.5
-Hold at FF / SS (ps)                 +8.6       +8.6       +8.5       +6.8         +10.0
-                                     / +14.7    / +14.7    / +14.5    / +22.3      / +21.7
-Port skew, worst corner (ps)         27.4       27.2       27.2       29.1         27.9
-Clock-pin slew at TT (ps)            52.6       52.6       52.9       45.5         45.5
-Drop, worst rail                     2.09%      2.13%      2.09%      2.28%        2.36%
-Power (mW)                           143.3      147.0      143.3      143.6        147.3
-Routed instances                     55,457     55,457     55,504     55,928       55,953
-Touch                                --         0.01%      0.13%      --           0.09%
-===================================  =========  =========  =========  ===========  =============
+===================================  =========  =========  =========  =========  ===========  =============
+Figure                               Base       E          B          B at ECO   C            C at ECO
+===================================  =========  =========  =========  =========  ===========  =============
+Setup at SS (ps)                     +35.6      +7.6       +35.6      +7.6       +9.5         -14.5
+Hold at FF / SS (ps)                 +8.6       +8.6       +8.5       +8.4       +6.8         +10.0
+                                     / +14.7    / +14.7    / +14.5    / +14.3    / +22.3      / +21.7
+Port skew, worst corner (ps)         27.4       27.2       27.2       27.3       29.1         27.9
+Clock-pin slew at TT (ps)            52.6       52.6       52.9       52.8       45.5         45.5
+Drop, worst rail                     2.09%      2.13%      2.09%      2.13%      2.28%        2.36%
+Power (mW)                           143.3      147.0      143.3      147.0      143.6        147.3
+Routed instances                     55,457     55,457     55,504     55,504     55,928       55,953
+Touch                                --         0.01%      0.13%      0.15%      --           0.09%
+===================================  =========  =========  =========  =========  ===========  =============
 
 Every figure equals S17's (and S15's for the base, E and B); C at ECO
 fails only its open item under the release bars, as in S17.
