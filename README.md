@@ -82,7 +82,8 @@ routed, so C's configurations and S18 keep CR1's synthesis.
 ## Targets
 
 Figures are from S15 on commit a64efb4, signoff's own unless the last
-column names a script.
+column names a script. The release 1.2 run S18 (commit b3feef8) read every
+one of them again.
 
 | Target | Specified | Base | ECO | B | B at ECO | Measured by |
 |---|---|---|---|---|---|---|
