@@ -70,7 +70,7 @@ Revision     Period       ``make release-NAME --record`` (S18)        ``signoff 
 base         841.75 ps    SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
 ECO (E)      809.39 ps    SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
 B            841.75 ps    SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
-B at ECO     809.39 ps    SIGNOFF PASS, 29 checks                     BE_REL
+B at ECO     809.39 ps    SIGNOFF PASS, 29 checks                     SIGNOFF PASS, 30 checks
 C            841.75 ps    SIGNOFF PASS, 28 checks                     SIGNOFF PASS, 29 checks
 C at ECO     809.39 ps    SIGNOFF OPEN, 28 pass, slack open           SIGNOFF FAIL, 29 pass,
                                                                           slack
@@ -97,8 +97,11 @@ Routed instances                     55,457     55,457     55,504     55,504    
 Touch                                --         0.01%      0.13%      0.15%      --           0.09%
 ===================================  =========  =========  =========  =========  ===========  =============
 
-Every figure equals S17's (and S15's for the base, E and B); C at ECO
-fails only its open item under the release bars, as in S17.
+Every figure equals S17's (and S15's for the base, E, B and B at ECO); C
+at ECO fails only its open item under the release bars, as in S17. The
+last ``--release`` run ended at 02:20, 6 hours 3 minutes after the make
+began: 4 hours 53 minutes of make, then the verdict and ``--release`` runs,
+at most one beside a detailed route and three otherwise.
 
 Memory
 ------

@@ -42,7 +42,7 @@ records and documents.
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | B | 1.188 GHz (841.75 ps) | base, functional round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | running when this was written |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | SIGNOFF FAIL: 29 pass, slack fails, as an open item must under the release bars |
 
