@@ -414,16 +414,31 @@ clock arrives 60 ps after the port's budget: the tree repair had ended at
 stage repairs hold again; whether it meets this one is not shown, because
 CS1 was not routed.
 
-CS1 was not routed in this round. Its route, post-route stage and round
-need three detailed routes, which would have taken turns with the eight of
-the release run S18 on the route lock and lengthened that run by about an
-hour and a half; a route beside S18's without the lock would have risked the
-memory that stopped S17's revision B. A routed run of CS1 was set to start
-after S18's last round and was stopped before it began, because S18's
-sign-off runs had to be made again by hand (``runs/s18.rst``) and needed
-the machine's memory. C's configurations stay on CR1's synthesis, and the
-miss at 1.2355 GHz stays listed, with the third attempt judged at the clock
-tree only.
+After the release run's last round, CS1 went on in its own folder through
+C's route, post-route and final stages (the same scripts, the shared
+route lock, 8 threads) and into C's own round, from 01:42. The flow's own
+figures, on its extraction:
+
+==========================  ==============  ==============
+Routed, before any round    C (CR1, S18)    C, CS1
+==========================  ==============  ==============
+global route, 841.75 ps     -8.2 ps         +29.0 ps
+route: router violations    0               0 (one pass
+                                            ended at 1)
+post-route, 841.75 ps       +9.5 ps         +31.4 ps
+hold at FF after post-route +7.8 ps         +6.6 ps
+final, 809.39 ps            -21.9 ps,       0 failing
+                            15 failing      endpoints
+==========================  ==============  ==============
+
+So CS1 meets 1.2355 GHz after the route on the flow's extraction before
+any round, where CR1 missed by 21.9 ps; its vector-port hold miss at the
+tree was met by the route stage's repair (+3.5 ps after the global route,
++6.6 ps after the post-route stage). C's round on it started at 02:49
+(repair estimate +10.5 ps, 5 cells given a faster threshold). Its route,
+signoff of CS1 at either period, its own checks and its views had not run
+when this record was written; CS1 is not signed off, and C's configurations
+stay on CR1's synthesis until it is.
 
 .. figure:: images/revision_c_cs1_place.png
 

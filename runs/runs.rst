@@ -82,6 +82,8 @@ S17  e0d44bf  C sign-off    55928  +9.5      0         +6.8       0         0   
 S17  e0d44bf  C release     55928  +9.5      0         +6.8       0         0     --        s17
 S17  e0d44bf  CE sign-off   55953  -14.5     -69.1     +10.0      0         0     --        s17
 CS1  9172a17  clock tree    51767  +30.0     0         -19.3      0         --    13267     revision_c
+CS1  9172a17  global route  51767  +29.0     0         +3.5       0         --    --        revision_c
+CS1  9172a17  post-route    --     +31.4     0         +6.6       --        0     --        revision_c
 S18  b3feef8  sign-off      55457  +35.6     0         +8.6       0         0     --        s18
 S18  b3feef8  ECO sign-off  55457  +7.6      0         +8.6       0         0     --        s18
 S18  b3feef8  B sign-off    55504  +35.6     0         +8.5       0         0     --        s18
@@ -99,7 +101,8 @@ S15. CT1 is C's own round estimated before its detailed route, and S17
 release 1.2's run (the base, C, and C's round as CE). CS1 is C with the
 blend mapped by ABC on its own, through the clock tree and a global route
 of its tree database; at the ECO period its tree stage reads -1.3 ps
-(TNS -4.4 ps), against CR1's -24.4 ps. S18 is release 1.2's run of
+(TNS -4.4 ps), against CR1's -24.4 ps; routed after S18, its post-route
+stage reads +31.4 ps at 841.75 ps and no failing endpoint at 809.39 ps. S18 is release 1.2's run of
 b3feef8, every figure as in S17.
 
 Cells is the synthesized cell count on rows up to the clock tree and
