@@ -426,7 +426,7 @@ global route, 841.75 ps     -8.2 ps         +29.0 ps
 route: router violations    0               0 (one pass
                                             ended at 1)
 post-route, 841.75 ps       +9.5 ps         +31.4 ps
-hold at FF after post-route +7.8 ps         +6.6 ps
+hold at FF, post-route      +7.8 ps         +6.6 ps
 final, 809.39 ps            -21.9 ps,       0 failing
                             15 failing      endpoints
 ==========================  ==============  ==============
