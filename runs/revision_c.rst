@@ -434,11 +434,13 @@ final, 809.39 ps            -21.9 ps,       0 failing
 So CS1 meets 1.2355 GHz after the route on the flow's extraction before
 any round, where CR1 missed by 21.9 ps; its vector-port hold miss at the
 tree was met by the route stage's repair (+3.5 ps after the global route,
-+6.6 ps after the post-route stage). C's round on it started at 02:49
-(repair estimate +10.5 ps, 5 cells given a faster threshold). Its route,
-signoff of CS1 at either period, its own checks and its views had not run
-when this record was written; CS1 is not signed off, and C's configurations
-stay on CR1's synthesis until it is.
++6.6 ps after the post-route stage). C's own round on it
+(``eco/revision_c_round.tcl``, 02:49 to 03:20) gave 5 cells a faster
+threshold (0.01% touched), routed clean in one pass, and read setup +10.5
+ps and hold +7.0 ps at 809.39 ps after its route, against -14.5 ps for C's
+round on CR1. signoff of CS1 at either period, its own checks and its views
+have not run; CS1 is not signed off, and C's configurations stay on CR1's
+synthesis until it is.
 
 .. figure:: images/revision_c_cs1_place.png
 

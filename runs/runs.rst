@@ -84,6 +84,7 @@ S17  e0d44bf  CE sign-off   55953  -14.5     -69.1     +10.0      0         0   
 CS1  9172a17  clock tree    51767  +30.0     0         -19.3      0         --    13267     revision_c
 CS1  9172a17  global route  51767  +29.0     0         +3.5       0         --    --        revision_c
 CS1  9172a17  post-route    --     +31.4     0         +6.6       --        0     --        revision_c
+CS1  9172a17  ECO round     --     +10.5     0         +7.0       --        0     --        revision_c
 S18  b3feef8  sign-off      55457  +35.6     0         +8.6       0         0     --        s18
 S18  b3feef8  ECO sign-off  55457  +7.6      0         +8.6       0         0     --        s18
 S18  b3feef8  B sign-off    55504  +35.6     0         +8.5       0         0     --        s18

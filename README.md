@@ -78,8 +78,8 @@ Trial CS1 maps the blend units on their own (`synth_kept_modules` in
 and at the clock tree reads -1.3 ps at 809.39 ps against CR1's -24.4 ps
 there, with 815 more cells and no global-route overflow. Routed after S18
 (flow's own figures), it reads +31.4 ps at 1.188 GHz and has no failing
-endpoint at 1.2355 GHz before any round, where CR1 missed by 21.9 ps. It
-has not been signed off, so C's configurations and S18 keep CR1's
+endpoint at 1.2355 GHz before any round, where CR1 missed by 21.9 ps;
+C's round on it reads +10.5 ps after its route. It has not been signed off, so C's configurations and S18 keep CR1's
 synthesis.
 
 ## Targets
