@@ -86,10 +86,11 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Crossings
-# The commit handshake and the status levels are the only paths between the
-# clocks. Each is caught by a two-flop synchronizer, or is committed data held
-# still until the synchronized request arrives, so one core period bounds it
-# and hold between the unrelated edges is not checked.
+# The paths between the clocks are the commit handshake and the status
+# levels, and in revision B also the event transfer (its request, acknowledge
+# and in-flight mask). Each is caught by a two-flop synchronizer, or is data
+# held still until the synchronized request arrives, so one core period
+# bounds it and hold between the unrelated edges is not checked.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core] $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks core] -to [get_clocks hclk] $core_period
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core]

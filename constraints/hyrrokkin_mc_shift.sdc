@@ -61,8 +61,9 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Crossings
-# Chains never cross clocks, so the only paths between core and hclk are the
-# commit handshake and status levels. They keep their functional bound of one
+# Chains never cross clocks, so the paths between core and hclk are those of
+# the functional mode: the commit handshake, the status levels and, in
+# revision B, the event transfer. They keep their functional bound of one
 # core period, and hold between the unrelated edges is not checked.
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core] $core_period
 set_max_delay -ignore_clock_latency -from [get_clocks core] -to [get_clocks hclk] $core_period

@@ -183,8 +183,8 @@ Case                                            Outcome
 ==============================================  ========================================================================
 Fill beat to a slot in the cycle it is freed    A beat is checked against the slot state in the cycle after it is on the
                                                 port. A beat on the port in the cycle of the credit pulse, or later, is
-                                                taken. Its write is not seen by the freed quad's last read, which returns
-                                                the old word.
+                                                taken. It is written one edge after the freed quad's last read, so that
+                                                read returns the freed quad's own word.
 Fill beat to a FULL or IN_USE slot              Dropped, and the window's overrun flag is set.
 Fill beat while the core is in reset            Ignored.
 Beats of both windows in one cycle              Both are taken; the windows are independent.

@@ -342,8 +342,10 @@ it IN_USE at the quad's first issue and FREE again at the quad's last issue.
 Each release sends a credit on that window's credit port in the next cycle. A
 beat to a FULL or IN_USE slot is dropped and sets the window's overrun flag.
 
-Data written by a beat in the same cycle as the slot's last read is not seen
-by that read, because the macro model returns the old word.
+A taken beat is written into the banks two cycles after it is registered at
+the pins. A beat on the port in the cycle of the credit is therefore written
+one edge after the freed quad's last read, and no bank word is ever written
+and read at the same edge.
 
 Pipeline
 --------
@@ -372,8 +374,9 @@ A quad starts in the first cycle in which its setup is done, its slot is FULL
 in both windows and the FIFO has room. The block inserts no cycle between
 quads. When the last beat of the later window is on the fill port in cycle
 ``c`` and everything else is ready, the quad's first word is on ``pix_data``
-in cycle ``c + 10``: the beat is registered at the end of ``c``, written and
-the slot made FULL at the end of ``c + 1``, and the quad issues in ``c + 2``.
+in cycle ``c + 10``: the beat is registered at the end of ``c``, the slot is
+made FULL at the end of ``c + 1``, and the quad issues in ``c + 2``. The beat
+is written at the end of ``c + 2``, two edges ahead of the quad's first read.
 
 Quad setup prepares quad ``q + 1`` while quad ``q`` is interpolated and needs
 at most 48 cycles once both rows of corner vectors are in the buffer.

@@ -309,7 +309,7 @@ diff -ruN a/rtl/mc_config_sync.sv b/rtl/mc_config_sync.sv
 diff -ruN a/rtl/mc_ref_window.sv b/rtl/mc_ref_window.sv
 --- a/rtl/mc_ref_window.sv
 +++ b/rtl/mc_ref_window.sv
-@@ -20,7 +20,8 @@
+@@ -22,7 +22,8 @@
    input  logic             slot_release,
    input  logic             slot_index,
    output logic             credit,
@@ -319,7 +319,7 @@ diff -ruN a/rtl/mc_ref_window.sv b/rtl/mc_ref_window.sv
  );
  
    typedef enum logic [1:0] {
-@@ -139,12 +140,14 @@
+@@ -155,12 +156,14 @@
      assign slot_full[slot] = (slot_state[slot] == FULL);
    end
  

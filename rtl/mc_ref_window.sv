@@ -1,6 +1,8 @@
 // Reference window of one frame: two slots of 32 x 32 pixels in eight banks.
-// A fill beat is registered at the pins and written in the next cycle into the
-// two banks of one bank pair, whose write clock is gated by that pair's enable.
+// A fill beat is registered at the pins, checked against its slot's state and
+// registered again, then written into the two banks of one bank pair, whose
+// write clock is gated by that pair's enable. The second register puts the
+// first write to a freed slot one edge after the slot's last read.
 // Each slot runs FREE, FILLING, FULL and IN_USE, and a freed slot returns a
 // credit in the next cycle. After reset the window sends one credit per slot.
 
@@ -41,10 +43,11 @@ module mc_ref_window (
   logic         beat_slot;
   logic         beat_open;
   logic         beat_write;
-  logic [6:0]   write_addr;
-  logic [63:0]  write_even;
-  logic [63:0]  write_odd;
+  logic [3:0]   beat_pair;
   logic [3:0]   pair_write;
+  logic [6:0]   write_addr;
+  logic [59:0]  write_even;
+  logic [59:0]  write_odd;
   logic [3:0]   pair_write_clk;
   logic [3:0]   pair_read_clk;
 
@@ -73,13 +76,26 @@ module mc_ref_window (
   assign beat_write = beat_valid && beat_open;
 
   for (genvar pair = 0; pair < 4; pair++) begin : pair_decode
-    assign pair_write[pair] = beat_write && (beat_addr[0] == pair[1]) && (beat_addr[4] == pair[0]);
+    assign beat_pair[pair] = beat_write && (beat_addr[0] == pair[1]) && (beat_addr[4] == pair[0]);
+  end
+
+  // Write register. A beat taken in the credit cycle of a freed slot would
+  // otherwise be written at the edge of the freed quad's last read, through a
+  // different clock pin of the macro, with no defined order between the two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_write <= '0;
+    end else begin
+      pair_write <= beat_pair;
+    end
   end
 
   // Line 2p goes to the even bank of the pair, line 2p + 1 to the odd bank
-  assign write_addr = {beat_addr[8], beat_addr[7:5], beat_addr[3:1]};
-  assign write_even = {4'd0, beat_data[59:0]};
-  assign write_odd = {4'd0, beat_data[119:60]};
+  always_ff @(posedge clk) begin
+    write_addr <= {beat_addr[8], beat_addr[7:5], beat_addr[3:1]};
+    write_even <= beat_data[59:0];
+    write_odd <= beat_data[119:60];
+  end
 
   // Bank pairs
   for (genvar pair = 0; pair < 4; pair++) begin : bank_pair
@@ -105,7 +121,7 @@ module mc_ref_window (
       .write_clk  (pair_write_clk[pair]),
       .write_en   (pair_write[pair]),
       .write_addr (write_addr),
-      .write_data (write_even)
+      .write_data ({4'd0, write_even})
     );
 
     mc_sram_1r1w u_bank_odd (
@@ -116,7 +132,7 @@ module mc_ref_window (
       .write_clk  (pair_write_clk[pair]),
       .write_en   (pair_write[pair]),
       .write_addr (write_addr),
-      .write_data (write_odd)
+      .write_data ({4'd0, write_odd})
     );
   end
 
