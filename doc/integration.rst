@@ -345,18 +345,21 @@ Reset           Minimum length         Release            Block leaves reset
                                        hclk               reset is taken
 ==============  =====================  =================  =====================================================
 
-``core_rst_n`` may assert at any time. While the core is in reset and in the
-four cycles after it, ``vec_ready``, ``pix_valid`` and both credits are low
-and fill beats are ignored. The block sends its two initial credits on each
+``core_rst_n`` may assert at any time. The core's reset acts at the fifth
+core edge after the pin falls. From that edge until the core leaves reset,
+four cycles after the pin rises, ``vec_ready``, ``pix_valid`` and both
+credits are low, and nodes and beats sampled at it or later are ignored. The block sends its two initial credits on each
 credit port 20 to 24 core cycles after the pin rises, so the hub's credit
 counters, which ``core_rst_n`` also resets, must be out of reset within 16
 core cycles. The hub's vector and fill sequences and the frame writer
 restart at the first quad of a frame.
 
 The two resets can be released in either order, and each domain can be
-reset alone while the other runs. A commit that is open when the core leaves
-reset is discarded, so at power-up software should write its first commit
-only after ``core_rst_n`` has been released. The cases where the two resets
+reset alone while the other runs. A commit written before ``core_rst_n``
+rises is discarded, and one written more than three core cycles after the
+rise is taken as usual. In between either can happen, and STATUS shows
+which. At power-up software should therefore write its first commit more
+than three core cycles after ``core_rst_n`` has been released. The cases where the two resets
 meet traffic are listed in the interface document, section "Where requests
 meet".
 

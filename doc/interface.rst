@@ -14,7 +14,7 @@ Ports
 Port                   Dir  Width  Clock  Function
 =====================  ===  =====  =====  ========================================================
 ``core_clk``           in   1             core clock, 1.188 GHz
-``core_rst_n``         in   1             core reset, active low, asynchronous assertion
+``core_rst_n``         in   1             core reset, active low, sampled by ``core_clk``
 ``hclk``               in   1             AHB clock, 400 MHz
 ``hresetn``            in   1      hclk   AHB reset, active low, deasserted synchronously
 ``prev_fill_valid``    in   1      core   fill beat for the previous-frame window
@@ -106,9 +106,10 @@ Bit    Name           Access  Meaning
 =====  =============  ======  ================================================================
 
 Bits 1 and 8 to 10 are core levels seen through synchronizers, so they lag
-the core by up to three hclk cycles. Bits 2 and 3 change when a commit
-finishes and keep their value until the next one does. ``hresetn`` clears
-bits 2 to 4.
+the core by up to three hclk cycles. After ``hresetn``, bits 1 and 8 to 10
+can read 0 until busy first reads 0. Bits 2 and 3 take a commit's result
+when the hclk side sees the acknowledge, while busy still reads 1, and keep
+it until the next commit's result. ``hresetn`` clears bits 2 to 4.
 
 Revision B registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -167,7 +168,7 @@ Credits and fill
     reference it writes the beats of box W, or of box T for a fallback quad,
     as the specification defines, the last one with ``last``. For full rate
     at boxes up to 22 x 22 it presents the first beat at most 6 cycles after
-    the credit and then one beat a cycle. After a core reset it restarts its
+    the cycle in which the credit is high, and then one beat a cycle. After a core reset it restarts its
     fill sequence at the first quad of the frame from which it sends vectors.
 
 Configuration
@@ -195,7 +196,10 @@ AHB write to a staging register and COMMIT      A COMMIT captures the staging re
                                                 transfer, including the one just before it.
 COMMIT while a commit is open                   ERROR response, and the open commit is not changed.
 Commit for a frame already passed               Applied at the next frame start, result late.
-Commit open when the core leaves reset          Acknowledged without applying, result discarded.
+Commit written around a core reset              A commit written before ``core_rst_n`` rises is acknowledged without
+                                                applying, result discarded. One written more than three core cycles
+                                                after the rise is taken as usual. In between either can happen, and
+                                                STATUS shows which.
 ``hresetn`` with a captured, unapplied commit   The commit is cancelled and the core keeps its configuration.
 ``hresetn`` and ``core_rst_n`` together         Both domains restart; the core is not configured and the commit is idle.
 AHB transfer in the first cycle after reset     Taken.

@@ -368,7 +368,9 @@ t+7    B2     final add and rounding, FIFO write
 The word is in the output FIFO from cycle ``t + 8``. When the FIFO is empty
 it is on ``pix_data`` with ``pix_valid`` high in that same cycle. The FIFO
 holds 16 words, and the sequencer issues only while the FIFO has room for
-every pair in flight, so no stage upstream of the FIFO ever stalls.
+every pair in flight, so no stage upstream of the FIFO ever stalls. The
+sequencer issues a pair only while fewer than 15 words are in the FIFO and
+the pipeline, so at most 15 words wait while ``pix_ready`` is low.
 
 A quad starts in the first cycle in which its setup is done, its slot is FULL
 in both windows and the FIFO has room. The block inserts no cycle between
@@ -384,13 +386,14 @@ at most 48 cycles once both rows of corner vectors are in the buffer.
 Full rate
 ~~~~~~~~~
 
-A quad lasts 128 cycles. With slot ``q mod 2`` freed at the last issue of
-quad ``q``, the hub has until quad ``q + 1`` ends to fill quad ``q + 2``. If
-the hub presents the first beat at most 6 cycles after the credit and one beat
-every cycle after that, boxes of up to 22 x 22 (121 beats) run at full rate:
-the last beat is then on the port by cycle 127 after the credit, and the quad
-issues two cycles later. The footprint limit ``L`` can be set to 22 to
-guarantee full rate at the cost of more fallback quads.
+A quad lasts 128 cycles. With slot ``q mod 2`` freed at the last issue of quad
+``q``, the hub has until quad ``q + 1`` ends to fill quad ``q + 2``. If the
+hub presents the first beat at most 6 cycles after the cycle in which the
+credit is high, and one beat every cycle after that, boxes of up to 22 x 22
+(121 beats) run at full rate: the last beat is then on the port by cycle 127
+after the credit, and the quad issues two cycles later. The footprint limit
+``L`` can be set to 22 to guarantee full rate at the cost of more fallback
+quads.
 
 Vector buffer
 -------------
@@ -436,23 +439,29 @@ with a result of applied or late. The commit stays busy from the write until
 the acknowledge has been seen and dropped. A commit written while busy gets an
 AHB ERROR response and changes nothing.
 
-The core counts frames as quad setup starts quad (0, 0), which happens up to
-three quads before the frame's first output word. A commit for frame ``F``
-must therefore be captured by the core before quad setup starts that frame,
-or it is late. A frame number
-``F`` is in the past when ``(current - F) mod 2^16`` is 1 to 32767. Such a
-commit is applied at the next frame start, and the result is late.
+The core counts frames as quad setup starts quad (0, 0), which can happen as
+soon as the fourth quad before it has issued its last pair, while three quads
+and up to 15 more words lie ahead of the frame's first output word. A commit
+for frame ``F`` must therefore be captured by the core before quad setup
+starts that frame, or it is late. A frame number ``F`` is in the past when
+``(current - F) mod 2^16`` is 1 to 32767, where current is the number of the
+next frame to start. Such a commit is applied at the next frame start, and the
+result is late.
 
 After ``core_rst_n`` the core is not configured. The first commit that it
 captures is applied at once, sets the frame count to ``F`` and makes the core
-configured. ``vec_ready`` then rises. A commit that is open when the core
-leaves reset is discarded: the core acknowledges it with the result
-discarded and without applying it. Software sees the core reset flag, and
-commits the configuration again for the frame from which the hub restarts.
+configured. ``vec_ready`` then rises. A commit written before ``core_rst_n``
+rises is discarded: the core acknowledges it with the result discarded and
+without applying it. One written more than three core cycles after the rise is
+taken as usual. In between either can happen, and STATUS shows which. Software
+sees the core reset flag, and commits the configuration again for the frame
+from which the hub restarts.
 
 An ``hresetn`` alone drops the request. A commit that the core has captured
 but not yet applied is then cancelled, so the core keeps the configuration
-that it had.
+that it had. Software cannot read whether a commit that ``hresetn`` met was
+applied or cancelled. After ``hresetn`` it commits the configuration again,
+and the hub relies on it from that commit's frame.
 
 Resets
 ------
@@ -461,14 +470,16 @@ Both resets are active low, and every flop has a synchronous reset or none.
 
 ``core_rst_n`` may assert at any time. It passes through a two-flop
 synchronizer and two distribution stages, so the core leaves reset four cycles
-after the pin rises. It must be held low for at least 16 core cycles. During
-reset and its tail ``vec_ready``, ``pix_valid`` and both credits are low, and
-fill beats are ignored. The block sends its two initial credits on each credit
-port no earlier than 20 and no later than 24 core cycles after the pin
-rises, so the hub's credit counters, which ``core_rst_n`` also resets, must
-be out of reset within 16 cycles. A core reset restarts the block at the first
-quad of a frame, so the hub's vector and fill sequences and the frame writer
-must restart there too.
+after the pin rises. It must be held low for at least 16 core cycles. The
+core's reset acts at the fifth core edge after the pin falls. From that edge
+until the core leaves reset ``vec_ready``, ``pix_valid`` and both credits are
+low, and nodes and beats sampled at it or later are ignored. The block sends
+its two initial credits on each credit port no earlier than 20 and no later
+than 24 core cycles after the pin rises, counting the cycle that starts at the
+first core edge after the rise as cycle 1, so the hub's credit counters, which
+``core_rst_n`` also resets, must be out of reset within 16 cycles. A core
+reset restarts the block at the first quad of a frame, so the hub's vector and
+fill sequences and the frame writer must restart there too.
 
 ``hresetn`` deasserts synchronously to hclk, as AMBA systems provide, and
 resets the AHB slave directly, so the transfer in the first cycle after
@@ -632,8 +643,10 @@ Clock     Port       Period                              Logic
 ``hclk``  hclk       2.5 ns                              AHB slave and its side of the handshake
 ========  =========  ==================================  =========================================
 
-The two clocks are asynchronous. The commit handshake (request, acknowledge,
-result and committed copy) and the status levels are the only crossings.
+The two clocks are asynchronous. The crossings are the commit handshake
+(request, acknowledge, result and committed copy) and the status levels, and
+in revision B also the event transfer (its request, acknowledge and
+in-flight mask).
 
 The modes are ``func``, with both clocks at speed, and ``shift``, with both
 clocks at 100 MHz and ``scan_en`` high. Every flop is a scan flop. Chains are
