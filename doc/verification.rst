@@ -49,7 +49,10 @@ Run                 Case         What it shows
                                  the first two grid rows taken within 4 (W + 1) + 2 W cycles
 ``basic``           basic        warped, fallback and fold-over quads, each check failing on one
                                  reference only, and the 21 x 21 shear quad of the second review;
-                                 some quads' first beat in the cycle of its credit
+                                 some quads' first beat in the cycle of its credit; then, after a
+                                 core reset, a pass of ``fill_race``
+``fill_race``       basic        hub at full speed, every quad's first beat in the cycle of its
+                                 credit on the word that the freed quad reads last (below)
 ``phase``           phase        phase and limit change every frame, commits swept over -3 to +3
                                  cycles around a frame's first output word
 ``poison``          basic        every word outside a quad's box poisoned before its beats (R2)
@@ -78,6 +81,28 @@ take under a second of simulated time each. Times are read from
 whole nanoseconds inside a product. Before that was done, a 16-cycle core
 reset of ``core_reset`` could be up to 1 ns short of its minimum length, and
 the commits of ``phase`` were placed to the nanosecond.
+
+Fill race
+~~~~~~~~~
+
+A slot is freed at its quad's last issue, and the hub may put the first beat
+for the next quad in that slot on the fill port in the credit cycle itself.
+The freed quad's last pair reads its bank words one cycle later, and the
+window's write register puts that beat's write one edge after the read. A
+read and a write of one word at one edge would reach the macro through
+different clock pins, and the macro gives no order between them, so the bank
+model stops the simulation with an error when they meet.
+
+In ``fill_race`` the hub sends each quad's first beat in its credit cycle,
+aimed at the word that holds lane 0's top-left tap of the freed quad's last
+pair, pixel (15, 14). That tap always has a nonzero weight. The bench
+computes the word from the freed quad's corner vectors, its frame's phase and
+its origin in ``quads.hex``, with the stepped position of the specification,
+so it still does not look inside the design. Where that word lies outside the
+new quad's box, or the hub already holds the credit, the quad is filled as
+usual. The run fails unless such a beat went out on both windows and both
+slots. The sign-off allows twelve runs, so the run list carries the test as
+the second pass of ``basic``, and ``+test=fill_race`` runs it alone.
 
 Fold-over frames
 ~~~~~~~~~~~~~~~~
@@ -148,9 +173,9 @@ yet.
 * The link rate check allows one node every two cycles and a setup read of
   every quad of the first row, so it is loose. It catches a setup that holds
   the buffer for 40 cycles only because the workload grid is eight quads wide.
-* The collision of a beat's write with the freed quad's last read is seen
-  only through the output, so it rests on the macro model's read-before-write
-  rule.
+* ``fill_race`` aims each credit-cycle beat at one word of the freed quad's
+  last pair, the one holding lane 0's top-left tap. Collisions at the pair's
+  other words are met only where the shuffled order of other runs puts them.
 
 Revision B bench
 ----------------

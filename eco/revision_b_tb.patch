@@ -50,7 +50,7 @@ diff -ruN a/tb/hyrrokkin_mc_tb.sv b/tb/hyrrokkin_mc_tb.sv
    endtask
  
    task automatic run_basic();
-@@ -1152,14 +1178,834 @@
+@@ -1260,14 +1286,834 @@
        write_staging(1, frame_phase(1));
        wait_not_busy(done);
        expect_status("late commit finished", 1, 1, 0, 0, 0, 0);
@@ -887,7 +887,7 @@ diff -ruN a/tb/hyrrokkin_mc_tb.sv b/tb/hyrrokkin_mc_tb.sv
    // Monitors
  
    always @(posedge core_clk) begin
-@@ -1293,20 +2139,37 @@
+@@ -1401,6 +2247,10 @@
      u_hub.poison = (test_name == "poison");
      u_hub.early_pct = (test_name == "basic") ? 50 : 0;
      u_writer.ready_pct = (test_name == "backpressure") ? 65 : 100;
@@ -898,7 +898,8 @@ diff -ruN a/tb/hyrrokkin_mc_tb.sv b/tb/hyrrokkin_mc_tb.sv
  
      case (test_name)
        "workload": run_workload();
-       "basic": run_basic();
+@@ -1411,14 +2261,27 @@
+       "fill_race": run_fill_race();
        "poison", "wide", "nonaffine", "backpressure": run_standard();
        "phase": run_phase();
 -      "core_reset": run_core_reset();
@@ -1038,7 +1039,7 @@ diff -ruN a/tb/hyrrokkin_mc_tb_hub.sv b/tb/hyrrokkin_mc_tb_hub.sv
    bit probe = 1'b0;
    int early_pct = 0;
  
-@@ -62,6 +66,7 @@
+@@ -69,6 +73,7 @@
    int node_index = 0;
    int nodes_taken = 0;
    int early_beats = 0;
@@ -1046,7 +1047,7 @@ diff -ruN a/tb/hyrrokkin_mc_tb_hub.sv b/tb/hyrrokkin_mc_tb_hub.sv
  
    // Fill sequencing
    typedef enum int {FILL_IDLE, FILL_SEND} fill_state_t;
-@@ -85,10 +90,12 @@
+@@ -92,10 +97,12 @@
    logic [8:0]   fill_addr_q [2];
    logic [119:0] fill_data_q [2];
    logic         early_q [2];
@@ -1059,7 +1060,7 @@ diff -ruN a/tb/hyrrokkin_mc_tb_hub.sv b/tb/hyrrokkin_mc_tb_hub.sv
        inject_addr[r] = '0;
        credits[r] = 0;
        quad_index[r] = 0;
-@@ -288,11 +295,13 @@
+@@ -313,11 +320,13 @@
      // Own reset synchronizer of 4 to 16 cycles on core_rst_n
      pin_history = {pin_history[14:0], core_rst_n};
      if (!core_rst_n && !hub_rst_n)
@@ -1074,7 +1075,7 @@ diff -ruN a/tb/hyrrokkin_mc_tb_hub.sv b/tb/hyrrokkin_mc_tb_hub.sv
        node_index = -junk_nodes;
        nodes_taken = 0;
        for (int r = 0; r < 2; r++) begin
-@@ -311,11 +320,22 @@
+@@ -336,11 +345,22 @@
  
        // Vector link
        if (vec_valid_q && vec_ready) begin
@@ -1100,7 +1101,7 @@ diff -ruN a/tb/hyrrokkin_mc_tb_hub.sv b/tb/hyrrokkin_mc_tb_hub.sv
              && !(vector_hold && node_index >= vector_stop)
              && !(vector_gap_pct > 0 && chance(vector_gap_pct))) begin
            vec_valid_q <= 1'b1;
-@@ -378,6 +398,7 @@
+@@ -416,6 +436,7 @@
          if (inject[r]) begin
            // A beat outside the credit protocol takes the port for one cycle
            fill_valid_q[r] <= 1'b1;

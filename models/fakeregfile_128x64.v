@@ -1,6 +1,6 @@
 // Simulation model of the ASAP7 fakeregfile_128x64 register file macro. A read
-// in the cycle of a write to the same word returns the old word, and the
-// output holds while ren_in is low.
+// and a write of the same word at one clock edge stop the simulation with an
+// error, and the output holds while ren_in is low.
 
 module fakeregfile_128x64 (
   rclk,
@@ -26,9 +26,30 @@ module fakeregfile_128x64 (
 
   reg [63:0] mem [0:127];
 
+  // Last access on each port
+  real      read_time = -1.0;
+  reg [6:0] read_word = 7'd0;
+  real      write_time = -1.0;
+  reg [6:0] write_word = 7'd0;
+
+  // The two clocks rise in one time step when both gates are open, and the
+  // macro gives no order between them. Each port checks the other's last
+  // access, so the collision is found whichever block runs first.
+  task collision;
+    input [6:0] word;
+    begin
+      $error("%m: read and write of word %0d at the same edge, %0.3f ns", word, $realtime);
+      $fatal(1, "%m: the macro returns no defined word for this read");
+    end
+  endtask
+
   // Write under mask
   always @(posedge wclk) begin
     if (wen_in) begin
+      if (read_time == $realtime && read_word == waddr_in)
+        collision(waddr_in);
+      write_time = $realtime;
+      write_word = waddr_in;
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
     end
   end
@@ -36,6 +57,10 @@ module fakeregfile_128x64 (
   // Read
   always @(posedge rclk) begin
     if (ren_in) begin
+      if (write_time == $realtime && write_word == raddr_in)
+        collision(raddr_in);
+      read_time = $realtime;
+      read_word = raddr_in;
       rdata_out <= mem[raddr_in];
     end
   end

@@ -674,6 +674,114 @@ module hyrrokkin_mc_tb;
       fail("no fill beat went out in the cycle of its credit");
   endtask
 
+  // ------------------------------------------------------------------
+  // Fill race
+
+  // Fill address of the word that holds lane 0's top-left tap when quad q issues its last pair,
+  // pixel (15, 14), from the stepped position of the quad setup arithmetic
+  function automatic logic [8:0] last_read_word(input int q, input int r);
+    int k;
+    int qx;
+    int qy;
+    longint scale;
+    longint d [2][4];
+    longint a [2];
+    longint b [2];
+    longint c [2];
+    longint e [2];
+    longint px;
+    longint py;
+    int column;
+    int line;
+    int nodes [4];
+    k = 0;
+    while (k + 1 < frame_count && q >= frame_first_quad[k + 1])
+      k++;
+    qx = (q - frame_first_quad[k]) % frame_width(k);
+    qy = (q - frame_first_quad[k]) / frame_width(k);
+    scale = (r == 0) ? -longint'(frame_phase(k)) : 256 - longint'(frame_phase(k));
+
+    // Corners 00, 10, 01 and 11
+    nodes[0] = node_at(k, qy, qx);
+    nodes[1] = node_at(k, qy, qx + 1);
+    nodes[2] = node_at(k, qy + 1, qx);
+    nodes[3] = node_at(k, qy + 1, qx + 1);
+    for (int n = 0; n < 4; n++) begin
+      d[0][n] = longint'($signed(u_hub.vectors[nodes[n]][13:0])) * scale;
+      d[1][n] = longint'($signed(u_hub.vectors[nodes[n]][27:14])) * scale;
+    end
+
+    // A fallback quad moves by its mean vector alone
+    for (int axis = 0; axis < 2; axis++) begin
+      if (u_hub.quads[q][96]) begin
+        a[axis] = d[axis][0];
+        b[axis] = d[axis][1] - d[axis][0];
+        c[axis] = d[axis][2] - d[axis][0];
+        e[axis] = d[axis][3] - d[axis][1] - d[axis][2] + d[axis][0];
+      end else begin
+        a[axis] = (d[axis][0] + d[axis][1] + d[axis][2] + d[axis][3] + 2) >>> 2;
+        b[axis] = 0;
+        c[axis] = 0;
+        e[axis] = 0;
+      end
+    end
+
+    px = ((16 * (longint'(qx) * 65536 + a[0]) + 14 * c[0] + 8) >>> 4)
+       + 15 * ((1048576 + 16 * b[0] + 14 * e[0] + 128) >>> 8);
+    py = ((16 * (longint'(qy) * 65536 + a[1]) + 14 * (65536 + c[1]) + 8) >>> 4)
+       + 15 * ((16 * b[1] + 14 * e[1] + 128) >>> 8);
+    column = int'(px >>> 12) - u_hub.origin_x(q, r);
+    line = int'(py >>> 12) - u_hub.origin_y(q, r);
+    if (column < 0 || column > 31 || line < 0 || line > 31)
+      fail($sformatf("quad %0d reference %0d: last pair at window column %0d, line %0d", q, r, column, line));
+    return {1'(q), 4'(line >> 1), 4'(column >> 1)};
+  endfunction
+
+  // Hub at full speed, each quad's first beat in its credit cycle
+  task automatic race_setup();
+    for (int q = 0; q < quad_total; q++)
+      for (int r = 0; r < 2; r++)
+        u_hub.race_word[r][q] = last_read_word(q, r);
+    for (int r = 0; r < 2; r++) begin
+      u_hub.race_beats[r][0] = 0;
+      u_hub.race_beats[r][1] = 0;
+    end
+    u_hub.race_missed = 0;
+    u_hub.vector_gap_pct = 0;
+    u_hub.fill_gap_pct = 0;
+    u_hub.delay_min = 1;
+    u_hub.delay_max = 6;
+    u_hub.shuffle = 1'b1;
+    u_hub.early_pct = 0;
+    u_hub.race = 1'b1;
+  endtask
+
+  task automatic race_check();
+    $display("fill_race: first beats in the credit cycle on the last read word: previous %0d + %0d, next %0d + %0d (slots 0 + 1), %0d not in the next box",
+             u_hub.race_beats[0][0], u_hub.race_beats[0][1], u_hub.race_beats[1][0], u_hub.race_beats[1][1],
+             u_hub.race_missed);
+    for (int r = 0; r < 2; r++)
+      for (int slot = 0; slot < 2; slot++)
+        if (u_hub.race_beats[r][slot] == 0)
+          fail($sformatf("no fill race on window %0d, slot %0d", r, slot));
+  endtask
+
+  task automatic run_fill_race();
+    race_setup();
+    run_standard();
+    race_check();
+  endtask
+
+  // The same after a core reset, at the end of another run
+  task automatic fill_race_pass();
+    core_reset(16, 1'b0);
+    race_setup();
+    recover_core("fill race after a core reset", -1, -1, 1);
+    run_commits(1);
+    finish_case(0, 0, 0, 0);
+    race_check();
+  endtask
+
   // The first quad of each frame is held back by its last beats, so that its first word
   // appears at a known cycle, and the commit for the next frame ends near that word
   task automatic run_phase();
@@ -1296,7 +1404,11 @@ module hyrrokkin_mc_tb;
 
     case (test_name)
       "workload": run_workload();
-      "basic": run_basic();
+      "basic": begin
+        run_basic();
+        fill_race_pass();
+      end
+      "fill_race": run_fill_race();
       "poison", "wide", "nonaffine", "backpressure": run_standard();
       "phase": run_phase();
       "core_reset": run_core_reset();

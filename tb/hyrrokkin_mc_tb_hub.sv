@@ -50,6 +50,13 @@ module hyrrokkin_mc_tb_hub (
   bit probe = 1'b0;
   int early_pct = 0;
 
+  // Fill race: the first beat of quad q goes out with its credit, aimed at the
+  // word that quad q - 2 reads last in the same slot
+  bit race = 1'b0;
+  logic [8:0] race_word [2][0:MAX_QUADS-1];
+  int race_beats [2][2];
+  int race_missed = 0;
+
   // State seen by the test
   int errors = 0;
   int cycle = 0;
@@ -105,6 +112,8 @@ module hyrrokkin_mc_tb_hub (
       fill_data_q[r] = '0;
       early_q[r] = 1'b0;
       early_quad[r] = -1;
+      race_beats[r][0] = 0;
+      race_beats[r][1] = 0;
     end
     for (int q = 0; q < MAX_QUADS; q++)
       hold_quad[q] = 1'b0;
@@ -280,6 +289,22 @@ module hyrrokkin_mc_tb_hub (
     beat_position[r] = 0;
   endfunction
 
+  // Moves the beat for addr to the front of the planned list; 0 when the box lacks it
+  function automatic bit lead_with(input int r, input logic [8:0] addr);
+    logic [8:0] swap;
+    for (int k = 0; k < beat_count[r]; k++) begin
+      if (beat_addr[r][k] == addr && !beat_poison[r][k]) begin
+        swap = beat_addr[r][0];
+        beat_addr[r][0] = addr;
+        beat_addr[r][k] = swap;
+        beat_poison[r][k] = beat_poison[r][0];
+        beat_poison[r][0] = 1'b0;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     logic [1:0] credit_in;
     cycle++;
@@ -341,6 +366,8 @@ module hyrrokkin_mc_tb_hub (
         if (early_q[r] && credit_in[r]) begin
           early_q[r] <= 1'b0;
           early_beats++;
+          if (race)
+            race_beats[r][quad_index[r] & 1]++;
           credits[r]--;
           for (int k = 0; k < 7; k++)
             credit_cycle[r][k] = credit_cycle[r][k + 1];
@@ -367,7 +394,18 @@ module hyrrokkin_mc_tb_hub (
         if (state[r] == FILL_IDLE && quad_index[r] < quad_count && credits[r] == 0 && !early_q[r]
             && early_quad[r] != quad_index[r]) begin
           early_quad[r] = quad_index[r];
-          if (early_pct > 0 && chance(early_pct)) begin
+          if (race) begin
+            if (quad_index[r] >= 2) begin
+              plan_beats(r, -1);
+              if (lead_with(r, race_word[r][quad_index[r] - 2])) begin
+                early_q[r] <= 1'b1;
+                fill_addr_q[r] <= beat_addr[r][0];
+                fill_data_q[r] <= beat_data(quad_index[r], r, beat_addr[r][0]);
+              end else begin
+                race_missed++;
+              end
+            end
+          end else if (early_pct > 0 && chance(early_pct)) begin
             plan_beats(r, 2);
             early_q[r] <= 1'b1;
             fill_addr_q[r] <= beat_addr[r][0];
