@@ -57,6 +57,13 @@ set port_buffer {BUFx2_ASAP7_75t_L A Y}
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 
+# The blend units get an ABC run of their own, in LVT and RVT. In one run
+# with the flat design, ABC relaxes each cone to the deepest cone's delay,
+# which turned the blend's final sum into a ripple of majority gates and,
+# after the window write register, left the filters 31 ps short at the ECO
+# period with no wires.
+set synth_kept_modules {mc_blend*}
+
 # Floorplan
 set core_utilization 0.48
 set core_aspect 1.6
