@@ -46,8 +46,10 @@ module fakeregfile_128x64 (
   // Write under mask
   always @(posedge wclk) begin
     if (wen_in) begin
+`ifndef BANK_COLLISIONS_ALLOWED
       if (read_time == $realtime && read_word == waddr_in)
         collision(waddr_in);
+`endif
       write_time = $realtime;
       write_word = waddr_in;
       mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
@@ -57,8 +59,10 @@ module fakeregfile_128x64 (
   // Read
   always @(posedge rclk) begin
     if (ren_in) begin
+`ifndef BANK_COLLISIONS_ALLOWED
       if (write_time == $realtime && write_word == raddr_in)
         collision(raddr_in);
+`endif
       read_time = $realtime;
       read_word = raddr_in;
       rdata_out <= mem[raddr_in];

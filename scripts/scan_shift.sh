@@ -40,7 +40,9 @@ for vt in L R SL; do
 done > $out/cells.v
 
 # Compile and shift
-iverilog -g2012 -s scan_shift_tb -o $out/scan_shift.vvp scripts/scan_shift.sv $netlist \
+# Shift opens every clock gate, and the chains drive the banks' enables and
+# addresses, so the bank model is built without its read-write collision stop.
+iverilog -g2012 -DBANK_COLLISIONS_ALLOWED -s scan_shift_tb -o $out/scan_shift.vvp scripts/scan_shift.sv $netlist \
     models/fakeram7_256x34.v models/fakeregfile_128x64.v $out/cells.v > $out/scan_shift_compile.log 2>&1 \
     || { tail -20 $out/scan_shift_compile.log; fail "netlist does not compile"; }
 vvp -n $out/scan_shift.vvp +chains=$out/chains.txt > $log 2>&1 || true
