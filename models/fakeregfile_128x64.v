@@ -43,11 +43,20 @@ module fakeregfile_128x64 (
     end
   endtask
 
+  // Nothing is judged until both enables have been low together, which the
+  // block's reset brings about. A start from all ones opens both gates on
+  // word 127 before the reset has reached the window.
+  reg armed = 1'b0;
+  always @(wen_in or ren_in) begin
+    if (wen_in === 1'b0 && ren_in === 1'b0)
+      armed = 1'b1;
+  end
+
   // Write under mask
   always @(posedge wclk) begin
     if (wen_in) begin
 `ifndef BANK_COLLISIONS_ALLOWED
-      if (read_time == $realtime && read_word == waddr_in)
+      if (armed && read_time == $realtime && read_word == waddr_in)
         collision(waddr_in);
 `endif
       write_time = $realtime;
@@ -60,7 +69,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
 `ifndef BANK_COLLISIONS_ALLOWED
-      if (write_time == $realtime && write_word == raddr_in)
+      if (armed && write_time == $realtime && write_word == raddr_in)
         collision(raddr_in);
 `endif
       read_time = $realtime;
