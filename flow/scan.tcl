@@ -475,17 +475,29 @@ proc reorder_scan_chain {scan_in scan_out clock arrivals bin band async_ports} {
         }
         set previous $arrival
     }
-    set end ""
-    foreach bterm [$last_net getBTerms] {
-        if {[$bterm getName] eq $scan_out} {
-            set end $bterm
+
+    # Chain end. The path to the scan output is followed back from the port
+    # while each net on it has no other load, and only that private part is
+    # moved. Placement's repair can buffer the old last flop's output for
+    # functional loads and the port together, and moving that shared buffer's
+    # input once moved its functional loads to the new last flop.
+    set end [[ord::get_db_block] findBTerm $scan_out]
+    set path_net [$end getNet]
+    while {$path_net ne $last_net} {
+        set sinks [llength [$path_net getBTerms]]
+        set driver ""
+        foreach iterm [$path_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr sinks
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
         }
-    }
-    foreach iterm [$last_net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]
-            && [llength [scan_loads [net_of [$iterm getInst] Y] $scan_out]] > 0} {
-            set end $iterm
+        if {$sinks != 1 || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+            break
         }
+        set end [$driver findITerm A]
+        set path_net [$end getNet]
     }
     $end disconnect
     $end connect $net
