@@ -1,0 +1,81 @@
+S19: the six revisions again, with the window write register
+==============================================================
+
+S19 builds and signs off the six revisions on RTL whose reference windows
+register a fill beat once more before writing it. In release 1.2 and
+earlier, a beat on the fill port in the cycle of a slot's credit was written
+at the edge at which the freed quad's last pair read the same bank word,
+through the macro's other clock pin. The macro's Liberty has no arc between
+``rclk`` and ``wclk`` and the kit defines no read-during-write result, so
+only the simulation model's nonblocking write made that read return the old
+word.
+
+Mend and test
+-------------
+
+Each window now registers the four pair enables, the bank address and the
+120 data bits after the slot check (262 flops in both windows), so a beat
+taken in the credit cycle is written one edge after the freed quad's last
+read, and the last beat of a filling slot two edges ahead of the quad's first
+read. Ports, the 6-cycle first-beat budget, the ``c + 10`` latency and full
+rate at 22 x 22 are unchanged.
+
+The bank model now stops the simulation on a read and a write of one word at
+one edge. On the RTL before the mend it stopped the new ``fill_race`` pass
+(word 28 of a previous-frame bank at 250.5 ns) and the existing ``basic``
+run (word 35 of a next-frame bank at 248.0 ns). With a model whose read
+returns the word being written instead, ``fill_race`` found 21 of 3,072
+output words wrong, each of them word 127 of its quad. On the mended RTL the
+twelve runs pass on the base and on revision B, and coverage and mutants
+pass on both (control survivor 92, the reset of ``row_last[0]``). The scan
+shift opens every clock gate while the chains drive the banks' enables and
+addresses, so it compiles the model without the stop. A CI run of 7b500c6
+from a clean checkout failed there, and the second start of S19 (a3bc3e5)
+was stopped in synthesis for that fix.
+
+Synthesis
+---------
+
+The first start of S19 (commit 3383c26) was stopped in its first detailed
+route, once its clock-tree figures had been read.
+ABC's flat mapping of the mended RTL left the filters' value registers with
+49.0 ps of zero-wire slack at 809.39 ps (1.0: 80.1 ps), and the tree stage
+read -3.0 ps at 841.75 ps and -34.4 ps at 809.39 ps (S13: +23.3 ps at
+841.75 ps). That is the cause seen in revision C's trial CS1: in one ABC run
+with the flat design, each cone is relaxed to the deepest cone's delay. With
+the blend units mapped on their own (``synth_kept_modules {mc_blend*}`` in
+the base's settings, which revision C sources), the zero-wire slack reads:
+
+================  ==========  ==============  =================
+Register group    1.0         mended, flat    mended, blend kept
+================  ==========  ==============  =================
+FIFO pixel        120.6 ps    107.9 ps        160.9 ps
+blend             116.0 ps    112.4 ps        288.0 ps
+filter            80.1 ps     49.0 ps         116.5 ps
+core, worst       80.1 ps     49.0 ps         96.6 ps
+cells             --          51,630          52,020
+================  ==========  ==============  =================
+
+Keeping the filters as well (53,978 cells) gained nothing more (98.6 ps).
+
+Scan chain end
+--------------
+
+The base of 883a63b routed clean, but signoff's equiv found one register
+whose next state differed from synthesis (``row_value_f1[1]`` of a filter
+in the next-frame window), and the workload failed on the final netlist
+(word 39, two bits of lane 1). A trace of that register's cone through each
+stage's netlist showed the change in the clock-tree stage: an XNOR2 of the
+filter took ``select_m[115]`` where synthesis has ``taps[131]``. Placement's
+repair had put one buffer (``wire5930``) on ``taps[131]`` for the XNOR2 and
+for the path to ``scan_out``, and when the chain was reordered by clock
+arrival, the new chain end was joined by moving that buffer's input to the
+new last flop. The reorder now follows the path back from the port only
+while each net on it feeds nothing else, and moves that private part
+(commit b91cfac). Revision C's chain ends were private: its clock-tree
+database rebuilt with b91cfac's script from S19's placed database is S19's
+byte for byte (``cts.odb`` SHA-256 75a0907b), and its equiv passed.
+
+The base, the ECO round and both revision B rounds were therefore built
+again from a clean checkout of b91cfac, while revision C and C at ECO
+kept their S19 databases of 883a63b.
