@@ -79,3 +79,50 @@ byte for byte (``cts.odb`` SHA-256 75a0907b), and its equiv passed.
 The base, the ECO round and both revision B rounds were therefore built
 again from a clean checkout of b91cfac, while revision C and C at ECO
 kept their S19 databases of 883a63b.
+
+Revision C
+----------
+
+C and C at ECO come from a clean checkout of 883a63b (``make -k -j 6`` of
+the flows and views, started at 10:26), with their verdicts from ``make
+release-c SIGNOFF_ARGS=--record`` and ``make release-c-eco
+SIGNOFF_ARGS=--record`` in that checkout, which ran only the own checks and
+``signoff run``. Those runs took the bank model of f38634a, since the
+first verdict of C failed gatesim from its start of all ones on the model's
+stop before reset (0 of 24 items; every other check passed), and C at
+ECO's took the empty pending list of b8fd455, since its first verdict failed
+slack only on the row that it no longer needed.
+
+================  ==========  ==========  ============  ===========
+Stage             Setup SS    At 809.39   Hold FF       Time
+================  ==========  ==========  ============  ===========
+Clock tree        +26.7 ps    -1.5 ps     +1.4 ps       5 min
+Global route      +29.0 ps    --          +9.4 ps       0 overflow
+Detailed route    --          --          --            38 min, 0 viol.
+Post-route        +30.8 ps    -0.5 ps     +3.4 ps       69 min (32 waiting)
+C's round         --          +10.1 ps    +3.4 ps       60 min (26 waiting)
+================  ==========  ==========  ============  ===========
+
+===================================  ==============  ==============  ==============
+signoff, S19                         C               C at ECO        C in S18
+===================================  ==============  ==============  ==============
+Verdict                              PASS, 28        PASS, 29        PASS / OPEN
+Setup at SS                          +30.8 ps        +10.1 ps        +9.5 / -14.5 ps
+Hold at FF / SS                      +3.6 / +5.3 ps  +3.6 / +5.3 ps  +6.8 / +22.3 ps
+Port skew, worst corner              29.2 ps         29.7 ps         29.1 ps
+Clock-pin slew at TT                 48.9 ps         48.9 ps         45.5 ps
+Drop, VDD / VSS                      2.01 / 2.11%    2.05 / 2.16%    2.01 / 2.28%
+Power                                143.6 mW        147.4 mW        143.6 mW
+Placed instances, utilization        55,273, 63.8%   55,273, 63.8%   55,928, 63.6%
+Synthesized cells                    52,412          52,412          50,934
+SLVT share (floorplan check)         12.4%           12.4%           14.0%
+Hold buffers                         1,518           1,518           1,605
+Touch                                --              7 (0.01%)       0.09%
+===================================  ==============  ==============  ==============
+
+C's round resized seven cells and added none, and the grid (48,949 supply
+shapes) and every frozen item are unchanged. Own checks failed on neither:
+floorplan check, scan shift (9 chains, 1,809 bits), reset simulation, hold
+buffers (1,516 of the 1,518 are HB4xp67_ASAP7_75t_R), worst paths at SS
+and FF, ``eco_touch`` and ``grid_unchanged``. Views of both were written and
+read back by make.
