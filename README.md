@@ -21,37 +21,36 @@ windows (eight 128 x 64 register files each, mirrored in pairs) sit above
 their fill pins on the south edge, the vector buffer centre-east, and the
 logic above. Revision C's layout is in `runs/revision_c.rst`.
 
-## Release 1.2
+## Sign-off (run S19)
 
-**Release 1.2 is commit b3feef8.** One `make signoff` from a clean checkout
-of that commit (run S18, `runs/s18.rst`, 4 h 53 min) built the six
-revisions in a single make: the base and revision C from RTL, the ECO round,
-both revision B rounds and C's own timing round, with the project's own
-checks and hand-off views of each. That make was given
-`SIGNOFF_ARGS="--record --release"`, a pair that signoff refuses, so its
-`signoff run` steps stopped with SIGNOFF ERROR at once. Each revision's
-sign-off was then made by its own target, `make release-NAME
-SIGNOFF_ARGS=--record`, in the same checkout and build folder (every stage
-key matched, so only the own checks and `signoff run` ran again), and
-`signoff run --release` followed for each. The commits after b3feef8 add a
-synthesis trial of revision C that no shipping revision uses (CS1, below),
-records and documents.
+Each reference window now registers a fill beat once more before writing
+it, so a beat taken in the credit cycle of a freed slot is written one edge
+after the freed quad's last read (specification, section "Slot states"). In
+release 1.2 (b3feef8) and earlier, that write and that read fell on one
+edge, on the macro's two clock pins, whose order the macro does not define;
+those releases must not be used with a hub that sends a slot's first beat
+in its credit cycle. The flow also maps the blend units in an ABC run of
+their own, and the scan chain reorder keeps the path to each scan output
+apart from functional loads. Run S19 (`runs/s19.rst`) builds and signs off
+the six revisions again.
 
-| Revision | Core clock | Start | `make release-NAME` (S18) | `signoff run --release` (S18) |
+| Revision | Core clock | Start | Checkout | `make release-NAME SIGNOFF_ARGS=--record` (S19) |
 |---|---|---|---|---|
-| base | 1.188 GHz (841.75 ps) | the flow from RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B | 1.188 GHz (841.75 ps) | base, functional round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | SIGNOFF OPEN, 28 checks pass, setup -14.5 ps open | SIGNOFF FAIL: 29 pass, slack fails, as an open item must under the release bars |
+| base | 1.188 GHz (841.75 ps) | the flow from RTL | b91cfac | being rebuilt |
+| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | b91cfac | being rebuilt |
+| B | 1.188 GHz (841.75 ps) | base, functional round | b91cfac | being rebuilt |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | b91cfac | being rebuilt |
+| C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | 883a63b | SIGNOFF PASS, 28 checks |
+| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | 883a63b | SIGNOFF PASS, 29 checks |
 
-Own checks failed on none of the six (floorplan check, scan shift, reset
-simulation, hold buffers, worst paths at SS and FF, `eco_touch` and
-`grid_unchanged` on the rounds); views were written by make for all six.
-**Signed off in S18:** the base, the ECO revision, revision B, revision B at ECO and revision C at 1.188 GHz. **Not signed off:** revision C at
-1.2355 GHz, whose setup misses by 14.5 ps (listed in `signoff/pending`,
-below). S18 rebuilt the base byte for byte as S15, and C as CR1 and S17.
+Revision C's databases come from a clean checkout of 883a63b. The base of
+that checkout failed equiv on one filter register, because the chain
+reorder had moved a buffer that served both a filter gate and a scan output
+(fixed in b91cfac), so the base and its three rounds are built again from a
+clean checkout of b91cfac. C's clock-tree database under b91cfac's script is
+S19's byte for byte. Before their verdicts both checkouts took the bank
+model of f38634a and the empty pending list of b8fd455, neither of which is
+an input of any stage. `signoff/pending` is empty.
 
 ## Revision C
 
@@ -64,23 +63,13 @@ full and the logic above the macros with room, so C keeps 1.0's macro row
 and channels and shrinks the logic region (`runs/revision_c.rst`, with six
 placement trials).
 
-**Open:** C at 1.2355 GHz misses setup by 14.5 ps on the blend's carry
-into the output FIFO. C's own synthesis maps the blend and filter sums as
-ripple chains of majority gates, about 45 ps slower than 1.0's netlist.
-Round 1 (CE1, sizes and thresholds only) left -21.8 ps. C's own round
-(`eco/revision_c_round.tcl`, which adds pin swaps and gate cloning) was
-estimated at +7.0 ps before its route (CT1) but read -14.5 ps after it in
-S17 and S18, because the estimate kept the swapped nets' old wires. The
-third attempt goes to the cause: mapped with the whole flat design, ABC
-relaxes the blend's final sum to the depth of the design's deepest cone.
-Trial CS1 maps the blend units on their own (`synth_kept_modules` in
-`flow/synth.tcl`, set only by `flow/hyrrokkin_mc_c/trials/blend_kept.tcl`)
-and at the clock tree reads -1.3 ps at 809.39 ps against CR1's -24.4 ps
-there, with 815 more cells and no global-route overflow. Routed after S18
-(flow's own figures), it reads +31.4 ps at 1.188 GHz and has no failing
-endpoint at 1.2355 GHz before any round, where CR1 missed by 21.9 ps;
-C's round on it reads +10.5 ps after its route. It has not been signed off, so C's configurations and S18 keep CR1's
-synthesis.
+C's synthesis maps the blend units in an ABC run of their own, as the
+base's does, because in one run with the flat design ABC relaxed the
+blend's sums into ripple chains of majority gates. C then closes 1.188 GHz
+at +30.8 ps and 1.2355 GHz at +10.1 ps after C's own round
+(`eco/revision_c_round.tcl`, which resized seven cells), both signed off in
+S19. The earlier attempts on C's flat synthesis, which left C at 1.2355 GHz
+14.5 ps short, and the trials are recorded in `runs/revision_c.rst`.
 
 ## Targets
 
@@ -115,31 +104,27 @@ on them is an estimate (see the integration notes, section "SRAM views").
 
 ### Targets of revision C
 
-Figures are signoff's from the release runs S17 (commit e0d44bf) and S18
-(commit b3feef8), which read the same, unless the last column names a
-script. C's final database in S17 and S18 is CR1's byte for
-byte (flow of 22fda0d), so its column holds for all three. 1.0's figure
-from S15 is given for comparison.
+Figures are signoff's from S19 (C's checkout of 883a63b) unless the last
+column names a script. Release 1.0's figure from S15 is given for
+comparison.
 
-| Target | Specified | C (S17, S18, CR1) | C at ECO (S17, S18) | 1.0 (S15) | Measured by |
+| Target | Specified | C (S19) | C at ECO (S19) | 1.0 (S15) | Measured by |
 |---|---|---|---|---|---|
 | Die area | at most 22,400 um2, about 1.6:1, long edge south | 22,338 um2, 188.028 x 118.8 um, core 1.60:1 | same | 28,018 um2 | goals, placement |
-| Setup at SS, 5% OCV, 3% uncertainty | met | +9.5 ps | **-14.5 ps** (10 endpoints) | +35.6 / +7.6 ps | slack |
-| Hold at FF / SS | met | +6.8 / +22.3 ps | +10.0 / +21.7 ps | +8.6 / +14.7 ps | slack |
-| Port skew, worst corner | at most 5% of the period | 29.1 ps (42.1) | 27.9 ps (40.5) | 27.4 ps | clocks |
-| Clock-pin slew at TT | at most 60 ps | 45.5 ps | 45.5 ps | 52.6 ps | clocks |
-| Static IR drop, VDD / VSS | at most 3% per rail | 2.01 / 2.28% | 2.06 / 2.36% | 2.00 / 2.09% | ir |
-| SLVT share | at most 25% | 14.0% | 14.1% | 13.3% | `scripts/check_floorplan.tcl` |
-| ECO touch | at most 4% of instances | -- | 49 of 55,946 (0.09%) | 0.01% | `scripts/eco_touch.tcl` |
+| Setup at SS, 5% OCV, 3% uncertainty | met | +30.8 ps | +10.1 ps | +35.6 / +7.6 ps | slack |
+| Hold at FF / SS | met | +3.6 / +5.3 ps | +3.6 / +5.3 ps | +8.6 / +14.7 ps | slack |
+| Port skew, worst corner | at most 5% of the period | 29.2 ps (42.1) | 29.7 ps (40.5) | 27.4 ps | clocks |
+| Clock-pin slew at TT | at most 60 ps | 48.9 ps | 48.9 ps | 52.6 ps | clocks |
+| Static IR drop, VDD / VSS | at most 3% per rail | 2.01 / 2.11% | 2.05 / 2.16% | 2.00 / 2.09% | ir |
+| SLVT share | at most 25% | 12.4% | 12.4% | 13.3% | `scripts/check_floorplan.tcl` |
+| ECO touch | at most 4% of instances | -- | 7 of 55,291 (0.01%) | 0.01% | `scripts/eco_touch.tcl` |
 | Frozen pins, outline, logic, grid, tree, M8 to M9 | unchanged against C's routed database | -- | 0 changes; 48,949 supply shapes equal | -- | frozen, `scripts/grid_unchanged.tcl` |
 | Full-rate share | at least 0.99 | 1.00 | 1.00 | 1.00 | bench |
-| Routed instances, utilization | (own figures) | 55,928, 63.6% | 55,953, 63.6% | 55,457, 50.3% | placement |
-| Hold buffers | (own figure) | 1,605 | 1,627 | 1,521 | `scripts/hold_buffers.tcl` |
-| Power | (own figure) | 143.6 mW (macros 114.2) | 147.3 mW (116.7) | 143.3 mW | power |
+| Placed instances, utilization | (own figures) | 55,273, 63.8% | 55,273, 63.8% | 55,457, 50.3% | placement |
+| Hold buffers | (own figure) | 1,518 | 1,518 | 1,521 | `scripts/hold_buffers.tcl` |
+| Power | (own figure) | 143.6 mW (macros 114.3) | 147.4 mW (116.8) | 143.3 mW | power |
 
-C's round touched 49 cells: 25 added (the 23 hold buffers and the
-clone among them), 24 resized, and 52 cells had like pins swapped, which the touch
-count leaves out and the frozen logic check allows.
+C's round resized seven cells and added none.
 
 ## Other figures
 
@@ -185,7 +170,7 @@ statement without its semicolon, and times each model against the flat
 block at its corner (`model_compare/model_compare.txt`). The four
 released revisions have the same pins. `make revision-c-views` and
 `make revision-c-eco-views` do the same for revision C, whose outline and
-pin places differ; CR1's and CE1's views were written and read back. `doc/integration.rst` gives pins, clocks,
+pin places differ; S19 wrote and read back the views of both. `doc/integration.rst` gives pins, clocks,
 resets, port budgets, supplies, the model comparison and rebuilding.
 
 ## Known limitations
@@ -213,19 +198,20 @@ resets, port budgets, supplies, the model comparison and rebuilding.
   leaf's arrivals spread by 7.2 ps at SS (`runs/revision_b.rst`).
 - The revision B bench checks the event transfer once a case has finished,
   not during video traffic, and no mutant draw has hit the sticky bits in
-  `mc_ahb_regs` or the pending bits (verification plan). The bench is held
-  as released while revision C is built, so these stay open.
-- Revision C at 1.2355 GHz misses setup by 14.5 ps (above and
-  `signoff/pending`). Its 1.188 GHz margin is 9.5 ps against the base's
-  35.6 ps, set by its own synthesis, not by the smaller floorplan
-  (`runs/revision_c.rst`).
+  `mc_ahb_regs` or the pending bits (verification plan). These stay open.
+- The bank model's stop on a read and a write of one word at one edge is
+  armed once both enables have been low together, and the scan shift
+  builds the model without it. `fill_race` aims at one word of the freed
+  quad's last pair (verification plan).
+- Revision C's hold margin at FF is 3.6 ps (S19), against 8.6 ps on 1.0.
 - The smallest outline tried for C (20,664 um2, core 1.70:1) routed
   globally without overflow but was not carried to detailed routing.
 
-## RTL freeze and revision B
+## RTL and revision B
 
-The RTL of release 1.0 is frozen, unchanged since 9d0e862. The synthesized
-netlist has 7,502 um2 of cells (scan flops included) and 5,244 um2 of macros,
+The RTL is release 1.0's (9d0e862) with one change, the window write
+register of e4648ed. Release 1.0's synthesized netlist, from which the
+floorplan was sized, has 7,502 um2 of cells (scan flops included) and 5,244 um2 of macros,
 12,746 um2 in all, so at 48% utilization the core is 205.74 x 129.06 um
 (26,553 um2, 1.59:1, long edge south) and the die 210.06 x 133.38 um.
 Revision B changes the RTL and testbench by patches (`eco/revision_b_rtl.patch`,
@@ -253,9 +239,10 @@ base and revision B the four-state reset simulation, and on the rounds
 seen failing on a bad input (records in `runs/`).
 
 The grid and the clock-tree structure are frozen for the rounds (see the
-specification's Clock trees and Power sections). `signoff/pending` holds one row, revision C's setup miss at 1.2355 GHz; nothing of the four released revisions is pending.
-Release 1.1's run is recorded in `runs/s15.rst`, release 1.2's in
-`runs/s17.rst`, revision C in `runs/revision_c.rst`, revision B's rounds in
+specification's Clock trees and Power sections). `signoff/pending` is
+empty. The current sign-off is recorded in `runs/s19.rst`, release 1.1's
+run in `runs/s15.rst`, release 1.2's in `runs/s17.rst` and
+`runs/s18.rst`, revision C in `runs/revision_c.rst`, revision B's rounds in
 `runs/revision_b.rst`, the worst paths in `runs/worst_paths.rst`, and the
 runs table is `runs/runs.rst`.
 
