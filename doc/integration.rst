@@ -198,9 +198,8 @@ Revision C is revision B in a smaller block: 188.028 x 118.8 um (22,338 um2)
 in place of 210.06 x 133.38 um, with the same ports, port order, pin edges,
 layers and pin sizes, the same supplies and grid layers, and revision B's
 registers and ID (0x4D430202). It is a separate implementation, so its
-views are its own and none of 1.0's views serve it. Its 1.188 GHz revision
-is signed off (run CR1); its 1.2355 GHz revision misses setup by 21.8 ps
-(round CE1) and must not be used at that clock yet.
+views are its own and none of 1.0's views serve it. Both its revisions,
+1.188 GHz and 1.2355 GHz, are signed off (run S19).
 
 ==========  ====================================  =====================  ================================
 Revision    Views                                 Core period            Rebuilt by
@@ -257,15 +256,14 @@ west   ``scan_out[0:8]``           9     M4     y = 83.004 to 80.316
 VDD and VSS are each one pin of nine M9 straps, 1.6 um wide, from
 y = 2.151 um to y = 116.649 um, with left edges at x = 3.36 + 21.6k um
 (VSS) and 6.56 + 21.6k um (VDD) for k = 0 to 8, the 1.0 pattern cut at
-the narrower die. signoff reads 2.01% on VDD and 2.28% on VSS at
-143.6 mW (CR1), and 2.06% and 2.36% at 147.3 mW at 1.2355 GHz (CE1); the
-VSS worst sits at the register tree's trunk buffer in the middle of the
-die, the VDD worst at a window bank, as in 1.0. Clocks, resets and port
-budgets are as for 1.0 and revision B. The model comparison of CR1's views
+the narrower die. signoff reads 2.01% on VDD and 2.11% on VSS at
+143.6 mW, and 2.05% and 2.16% at 147.4 mW at 1.2355 GHz (S19), both worsts
+at window banks. Clocks, resets and port budgets are as for 1.0 and
+revision B. The model comparison of S19's views
 (``build/hyrrokkin_mc_c/model_compare/model_compare.txt``) shows the same
 pattern as 1.0's: apart from the ``reset`` group, whose input setup the
-model reads 45 to 124 ps better as it does for 1.0, the models are at most
-44 ps optimistic on inputs and output hold and at most 21 ps pessimistic on
+model reads 62 to 157 ps better as it does for 1.0, the models are at most
+43 ps optimistic on inputs and output hold and at most 21 ps pessimistic on
 output setup.
 
 Clocks
