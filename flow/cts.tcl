@@ -105,19 +105,20 @@ foreach port $clock_ports {
 # each copy drives one placement cluster of its registers with no buffer in
 # between. The tree builder then takes each copy as a sink with the copy's
 # own delay as its insertion delay.
-proc split_sinks {sinks fanout} {
+proc split_sinks {sinks fanout extent} {
     set count [llength $sinks]
-    if {$count <= $fanout} {
-        return [list $sinks]
-    }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= $fanout && $width <= $extent && $height <= $extent)} {
+        return [list $sinks]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-    set groups [expr {($count + $fanout - 1) / $fanout}]
+    set groups [expr {max(2, ($count + $fanout - 1) / $fanout)}]
     set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-    return [concat [split_sinks [lrange $sorted 0 $cut-1] $fanout] [split_sinks [lrange $sorted $cut end] $fanout]]
+    return [concat [split_sinks [lrange $sorted 0 $cut-1] $fanout $extent] \
+        [split_sinks [lrange $sorted $cut end] $fanout $extent]]
 }
 
 proc place_at_centre {inst sinks} {
@@ -127,7 +128,7 @@ proc place_at_centre {inst sinks} {
     $inst setPlacementStatus PLACED
 }
 
-proc copy_clock_gates {fanout master_name} {
+proc copy_clock_gates {fanout extent master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set gates 0
@@ -148,7 +149,7 @@ proc copy_clock_gates {fanout master_name} {
             continue
         }
         $gate swapMaster $master
-        set groups [split_sinks $sinks $fanout]
+        set groups [split_sinks $sinks $fanout $extent]
         place_at_centre $gate [lindex $groups 0]
         set index 0
         foreach group [lrange $groups 1 end] {
@@ -172,7 +173,7 @@ proc copy_clock_gates {fanout master_name} {
     }
     puts "clock gates: $gates resized to $master_name, $copies copies added"
 }
-copy_clock_gates $gate_fanout $gate_master
+copy_clock_gates $gate_fanout [expr {int($gate_extent * [$block getDbUnitsPerMicron])}] $gate_master
 
 # Tree
 # Only the root nets are listed, so the gated nets keep their direct drive.

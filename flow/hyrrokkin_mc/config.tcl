@@ -65,8 +65,11 @@ set abc_load_ff 3.898
 set synth_kept_modules {mc_blend*}
 
 # Floorplan
+# The core keeps the size that 48% utilization gave release 1.0's netlist,
+# so that later netlists keep the outline and its die goal.
 set core_utilization 0.48
 set core_aspect 1.6
+set core_size {205.74 129.06}
 set core_margin 2.16
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L

@@ -11,6 +11,10 @@ set root_pin_buffer BUFx16f_ASAP7_75t_L
 set gate_fanout 16
 set gate_master ICGx5_ASAP7_75t_L
 
+# A copy's registers also lie within 30 um each way. Split by count alone,
+# one copy drove 15 registers over 33 x 44 um with 65.5 ps of slew at TT.
+set gate_extent 30
+
 # Tree
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
