@@ -689,9 +689,11 @@ bin in serpentine bands and each leaf net's flops together. Every shift path
 then runs from a later or equal clock to an earlier one and needs no hold
 buffer.
 
-Hold repair uses the HB4xp67 delay cells. Repair takes its hold cells from the
-least leaky threshold only, so the HB cells of every threshold are freed for
-it. The tree and global route repair hold with 10 ps of margin. What the
+Hold repair may use the delay cells HB1xp67 to HB4xp67 of every threshold,
+which the flow frees for it, and takes its hold cells from the least leaky
+threshold only. It picks HB4xp67_ASAP7_75t_R: in run S19, 1,479 of the
+base's 1,503 hold buffers and 1,516 of revision C's 1,518 are that cell,
+and the rest are BUFx2 and BUFx4 buffers. The tree and global route repair hold with 10 ps of margin. What the
 routed clock then moves is repaired after detailed routing, on extracted
 parasitics at both corners, by the post-route stage.
 
