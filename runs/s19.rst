@@ -126,3 +126,45 @@ floorplan check, scan shift (9 chains, 1,809 bits), reset simulation, hold
 buffers (1,516 of the 1,518 are HB4xp67_ASAP7_75t_R), worst paths at SS
 and FF, ``eco_touch`` and ``grid_unchanged``. Views of both were written and
 read back by make.
+
+Base and its rounds
+-------------------
+
+The base, the ECO round and both revision B rounds were built from a clean
+checkout of b91cfac (started at 13:20: the base's flow and views, then the
+ECO round first on the route lock, then both revision B rounds), with their
+verdicts from ``make release-NAME SIGNOFF_ARGS=--record`` in that checkout.
+
+================  ==========  ==========  ============  ====================
+Base stage        Setup SS    At 809.39   Hold FF       Time
+================  ==========  ==========  ============  ====================
+Clock tree        +9.2 ps     -22.2 ps    +8.4 ps       3 min
+Global route      +20.2 ps    --          +10.1 ps      0 overflow (19.1%)
+Detailed route    --          --          --            33 min, 0 viol.
+Post-route        +38.0 ps    +6.6 ps     +7.6 ps       33 min
+ECO round (E)     --          +10.9 ps    +9.8 ps       34 min
+================  ==========  ==========  ============  ====================
+
+The base reads SIGNOFF OPEN: 26 checks pass, equiv among them, and two
+fail, both now listed in ``signoff/pending``:
+
+* goals: the die is 28,247 um2 against 28,050. The floorplan sized the
+  core from the synthesized area at 48% utilization, and the mended
+  netlist with the blend mapped on its own is larger than 1.0's.
+* clocks: clock-pin slew at TT is 65.5 ps on 7 of 8,241 registers against
+  60 ps. One clock-gate copy (``u_ahead_gate.u_icg_copy6`` of the
+  previous-frame position generator) drove 15 registers over 33 x 44 um,
+  since the copies were split by count alone.
+
+Commit a40252a keeps 1.0's core size for the base and bounds each gate
+copy to 30 um each way. Its trial through the clock tree, in a build folder
+of its own, gives 1.0's outline, 201 gate copies in place of 159 and at most
+55.1 ps of clock-pin slew at TT on placement parasitics (the S19 base on
+the same estimate: 63.0 ps, 5 pins over 60), with +21.9 ps of setup at
+841.75 ps. It has not been routed, so the base and its rounds are not
+signed off at the end of S19.
+
+Other base figures: setup +38.0 ps, hold +7.6 ps at FF and +19.1 ps at SS,
+port skew 31.2 ps, drop 2.08% on VDD and 2.12% on VSS, 144.1 mW, 55,161
+placed instances at 50.1%, SLVT 14.4%, 1,503 hold buffers, mutants 30 of 30
+and 20 of 20.

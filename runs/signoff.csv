@@ -1,20 +1,20 @@
 name,figure,value
 hyrrokkin_mc,bench_lanes,2
 hyrrokkin_mc,bench_pixels_per_clock,2
-hyrrokkin_mc,cell_area_um2,7969.49
-hyrrokkin_mc,core_area_um2,26552.8
-hyrrokkin_mc,die_area_um2,28017.8
+hyrrokkin_mc,cell_area_um2,8017.53
+hyrrokkin_mc,core_area_um2,26775.9
+hyrrokkin_mc,die_area_um2,28246.9
 hyrrokkin_mc,excepted_endpoints,340
 hyrrokkin_mc,exceptions,16
 hyrrokkin_mc,full_rate_share,1
-hyrrokkin_mc,hold_slack_ns,0.008621
+hyrrokkin_mc,hold_slack_ns,0.007566
 hyrrokkin_mc,max_delays_ns,0.84175
 hyrrokkin_mc,period_ns,0.84175
-hyrrokkin_mc,power_mw,143.29
-hyrrokkin_mc,setup_slack_ns,0.035605
-hyrrokkin_mc,synth_cells,51737
-hyrrokkin_mc,timed_endpoints,35162
-hyrrokkin_mc,wire_length_um,384312
+hyrrokkin_mc,power_mw,144.132
+hyrrokkin_mc,setup_slack_ns,0.037985
+hyrrokkin_mc,synth_cells,52002
+hyrrokkin_mc,timed_endpoints,36214
+hyrrokkin_mc,wire_length_um,389426
 hyrrokkin_mc_b,bench_lanes,2
 hyrrokkin_mc_b,bench_pixels_per_clock,2
 hyrrokkin_mc_b,cell_area_um2,7975.42
