@@ -48,9 +48,20 @@ that checkout failed equiv on one filter register, because the chain
 reorder had moved a buffer that served both a filter gate and a scan output
 (fixed in b91cfac), so the base and its three rounds are built again from a
 clean checkout of b91cfac. C's clock-tree database under b91cfac's script is
-S19's byte for byte. Before their verdicts both checkouts took the bank
-model of f38634a and the empty pending list of b8fd455, neither of which is
-an input of any stage. `signoff/pending` is empty.
+S19's byte for byte. Before their verdicts the checkouts took the bank
+model of f38634a and the pending list of the commit that records each
+verdict, neither of which is an input of any stage.
+
+The base and its rounds are open in S19 on two items, listed in
+`signoff/pending`: the die (28,247 um2 against 28,050), because the
+floorplan sized the core from the larger synthesized area, and the
+clock-pin slew at TT (65.5 ps against 60), behind one clock-gate copy whose
+registers spread over 33 x 44 um. Commit a40252a keeps 1.0's core size and
+bounds each gate copy to 30 um; it has been tried through the clock tree
+(1.0's outline, 55.1 ps of slew on placement parasitics) but not yet routed,
+so the base, the ECO revision and both revision B rounds are not signed off
+on the current RTL. Revision C's S19 databases are those of 883a63b's flow,
+which is C's flow up to the gate-copy bound.
 
 ## Revision C
 
@@ -74,8 +85,10 @@ S19. The earlier attempts on C's flat synthesis, which left C at 1.2355 GHz
 ## Targets
 
 Figures are from S15 on commit a64efb4, signoff's own unless the last
-column names a script. The release 1.2 run S18 (commit b3feef8) read every
-one of them again.
+column names a script, and the release 1.2 run S18 (commit b3feef8) read
+every one of them again. They are release 1.2's, before the window write
+register; S19's figures for the current RTL, with the base and its rounds
+open on the die goal and the clock-pin slew, are in `runs/s19.rst`.
 
 | Target | Specified | Base | ECO | B | B at ECO | Measured by |
 |---|---|---|---|---|---|---|
