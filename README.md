@@ -252,8 +252,9 @@ base and revision B the four-state reset simulation, and on the rounds
 seen failing on a bad input (records in `runs/`).
 
 The grid and the clock-tree structure are frozen for the rounds (see the
-specification's Clock trees and Power sections). `signoff/pending` is
-empty. The current sign-off is recorded in `runs/s19.rst`, release 1.1's
+specification's Clock trees and Power sections). `signoff/pending` lists
+the die goal and the clock-pin slew of the base and its three rounds, and
+nothing of revision C. The current sign-off is recorded in `runs/s19.rst`, release 1.1's
 run in `runs/s15.rst`, release 1.2's in `runs/s17.rst` and
 `runs/s18.rst`, revision C in `runs/revision_c.rst`, revision B's rounds in
 `runs/revision_b.rst`, the worst paths in `runs/worst_paths.rst`, and the
