@@ -168,3 +168,9 @@ Other base figures: setup +38.0 ps, hold +7.6 ps at FF and +19.1 ps at SS,
 port skew 31.2 ps, drop 2.08% on VDD and 2.12% on VSS, 144.1 mW, 55,161
 placed instances at 50.1%, SLVT 14.4%, 1,503 hold buffers, mutants 30 of 30
 and 20 of 20.
+
+The ECO round (E) reads SIGNOFF OPEN with 27 checks passing and the same
+two items open, which it takes from the base's outline and frozen tree:
+setup +10.9 ps at 809.39 ps, hold +10.1 ps at FF and +19.4 ps at SS, port
+skew 31.0 ps, drop 2.15% on VDD and 2.19% on VSS, 147.9 mW, 21 of 55,179
+instances touched (0.04%: 19 resized, 2 added), SLVT 14.4%.

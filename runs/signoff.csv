@@ -84,18 +84,18 @@ hyrrokkin_mc_c_eco,timed_endpoints,36238
 hyrrokkin_mc_c_eco,wire_length_um,373126
 hyrrokkin_mc_eco,bench_lanes,2
 hyrrokkin_mc_eco,bench_pixels_per_clock,2
-hyrrokkin_mc_eco,cell_area_um2,7969.6
-hyrrokkin_mc_eco,core_area_um2,26552.8
-hyrrokkin_mc_eco,die_area_um2,28017.8
-hyrrokkin_mc_eco,eco_touched_pct,0.0144256
+hyrrokkin_mc_eco,cell_area_um2,8017.8
+hyrrokkin_mc_eco,core_area_um2,26775.9
+hyrrokkin_mc_eco,die_area_um2,28246.9
+hyrrokkin_mc_eco,eco_touched_pct,0.0380704
 hyrrokkin_mc_eco,excepted_endpoints,340
 hyrrokkin_mc_eco,exceptions,16
 hyrrokkin_mc_eco,full_rate_share,1
-hyrrokkin_mc_eco,hold_slack_ns,0.0086
+hyrrokkin_mc_eco,hold_slack_ns,0.010109
 hyrrokkin_mc_eco,max_delays_ns,0.80939
 hyrrokkin_mc_eco,period_ns,0.80939
-hyrrokkin_mc_eco,power_mw,146.989
-hyrrokkin_mc_eco,setup_slack_ns,0.007614
-hyrrokkin_mc_eco,synth_cells,51737
-hyrrokkin_mc_eco,timed_endpoints,35162
-hyrrokkin_mc_eco,wire_length_um,384309
+hyrrokkin_mc_eco,power_mw,147.868
+hyrrokkin_mc_eco,setup_slack_ns,0.010861
+hyrrokkin_mc_eco,synth_cells,52002
+hyrrokkin_mc_eco,timed_endpoints,36214
+hyrrokkin_mc_eco,wire_length_um,389420

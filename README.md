@@ -37,7 +37,7 @@ the six revisions again.
 | Revision | Core clock | Start | Checkout | `make release-NAME SIGNOFF_ARGS=--record` (S19) |
 |---|---|---|---|---|
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | b91cfac | SIGNOFF OPEN: 26 pass; die area and clock-pin slew listed as open |
-| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | b91cfac | being rebuilt |
+| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | b91cfac | SIGNOFF OPEN: 27 pass; the base's die area and clock-pin slew listed as open |
 | B | 1.188 GHz (841.75 ps) | base, functional round | b91cfac | being rebuilt |
 | B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | b91cfac | being rebuilt |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | 883a63b | SIGNOFF PASS, 28 checks |
