@@ -91,6 +91,15 @@ S18  b3feef8  B sign-off    55504  +35.6     0         +8.5       0         0   
 S18  b3feef8  BE sign-off   55504  +7.6      0         +8.4       0         0     --        s18
 S18  b3feef8  C sign-off    55928  +9.5      0         +6.8       0         0     --        s18
 S18  b3feef8  CE sign-off   55953  -14.5     -69.1     +10.0      0         0     --        s18
+S19  883a63b  C clock tree  52412  +26.7     0         +1.4       --        --    --        s19
+S19  883a63b  C glob. route 52412  +29.0     0         +9.4       0         --    --        s19
+S19  883a63b  C sign-off    55273  +30.8     0         +3.6       0         0     --        s19
+S19  883a63b  CE sign-off   55273  +10.1     0         +3.6       0         0     --        s19
+S19  b91cfac  clock tree    52002  +9.2      0         +8.4       --        --    --        s19
+S19  b91cfac  global route  52002  +20.2     0         +10.1      0         --    --        s19
+S19  b91cfac  sign-off      55161  +38.0     0         +7.6       0         0     --        s19
+S19  b91cfac  E sign-off    55163  +10.9     0         +10.1      0         0     --        s19
+BF1  a40252a  clock tree    52002  +21.9     0         -3.5       --        --    --        s19
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 CP1 to CP6 are revision C's outline and arrangement trials, CR1 C's flow at
@@ -104,7 +113,12 @@ blend mapped by ABC on its own, through the clock tree and a global route
 of its tree database; at the ECO period its tree stage reads -1.3 ps
 (TNS -4.4 ps), against CR1's -24.4 ps; routed after S18, its post-route
 stage reads +31.4 ps at 841.75 ps and no failing endpoint at 809.39 ps. S18 is release 1.2's run of
-b3feef8, every figure as in S17.
+b3feef8, every figure as in S17. S19 is the six revisions on the RTL with
+the window write register: C and C at ECO (CE) from 883a63b, the base and
+the ECO round (E) from b91cfac, whose base and E sign-off rows read SIGNOFF
+OPEN on the die goal and the clock-pin slew. BF1 is the base of a40252a
+(1.0's core kept, gate copies bounded to 30 um) through the clock tree, in
+a build folder of its own.
 
 Cells is the synthesized cell count on rows up to the clock tree and
 global route, and the routed instance count (signoff's placed cells,
