@@ -92,7 +92,7 @@ S18  b3feef8  BE sign-off   55504  +7.6      0         +8.4       0         0   
 S18  b3feef8  C sign-off    55928  +9.5      0         +6.8       0         0     --        s18
 S18  b3feef8  CE sign-off   55953  -14.5     -69.1     +10.0      0         0     --        s18
 S19  883a63b  C clock tree  52412  +26.7     0         +1.4       --        --    --        s19
-S19  883a63b  C glob. route 52412  +29.0     0         +9.4       0         --    --        s19
+S19  883a63b  C gl. route   52412  +29.0     0         +9.4       0         --    --        s19
 S19  883a63b  C sign-off    55273  +30.8     0         +3.6       0         0     --        s19
 S19  883a63b  CE sign-off   55273  +10.1     0         +3.6       0         0     --        s19
 S19  b91cfac  clock tree    52002  +9.2      0         +8.4       --        --    --        s19
