@@ -282,9 +282,9 @@ four-state reset simulation and the scan shift through every chain of the
 placed netlist (`scripts/`), `signoff run --only
 design,bench,coverage,mutants` on revision B's patched copy, and revision
 C's synthesis and placement with its floorplan check and `signoff run
---early`. The four parts run side by side. Clean-clone runs of 4144874,
-3dadbb2 and 7db94a0 took 15.8, 15.9 and 14.1 minutes, the first and the
-last while detailed routes shared the machine.
+--early`. The four parts run side by side. Clean-clone runs of eb5f9d6
+and aec7c2c, with no HOME, took 12.1 and 15.7 minutes while S19's routes
+and sign-off runs shared the machine.
 
 `make signoff` runs one pipeline for each of the six revisions in a single
 make: the base's flow to GDS (synthesis, floorplan, placement, clock tree,
