@@ -142,7 +142,8 @@ C's round resized seven cells and added none.
 ## Other figures
 
 These are the project's own aims and the sign-off bars, not targets of the
-specification.
+specification. Like the targets above, they are release 1.2's figures
+(S15, read again in S18); S19's are in `runs/s19.rst`.
 
 | Figure | Base | ECO | B | B at ECO | Measured by |
 |---|---|---|---|---|---|
