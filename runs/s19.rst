@@ -174,3 +174,24 @@ two items open, which it takes from the base's outline and frozen tree:
 setup +10.9 ps at 809.39 ps, hold +10.1 ps at FF and +19.4 ps at SS, port
 skew 31.0 ps, drop 2.15% on VDD and 2.19% on VSS, 147.9 mW, 21 of 55,179
 instances touched (0.04%: 19 resized, 2 added), SLVT 14.4%.
+
+Time line and memory
+--------------------
+
+================================  ==============================================
+Step                              Time (UTC)
+================================  ==============================================
+C's flow and round (883a63b)      10:26 to 13:33, routes 38, 69 and 60 min with
+                                  waits of 0, 32 and 26 min on the route lock
+C and C at ECO verdicts           13:00 to 14:17, with the reruns above
+Base of 883a63b stopped           13:20, after its equiv failure
+Base flow (b91cfac)               13:20 to 14:44, routes 33 and 33 min
+ECO round (E)                     14:44 to 15:19
+Revision B round                  14:47 to after 16:25, two lock sessions
+Base and E verdicts               15:10 to 15:57
+================================  ==============================================
+
+Revision B at ECO was not rebuilt: its round follows B's on the route lock,
+and the run ended first. A sampler of used memory every 30 s read at most
+43.6 GB of 47 (15:37, revision B's detailed route beside the base's and
+E's sign-off runs and trial BF1's placement).
