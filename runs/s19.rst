@@ -191,6 +191,12 @@ Revision B round                  14:47 to after 16:25, two lock sessions
 Base and E verdicts               15:10 to 15:57
 ================================  ==============================================
 
+Revision B (its functional round on the base) reads SIGNOFF OPEN with 27
+checks passing and the base's two items open: setup +37.7 ps, hold
++10.1 ps at FF and +19.7 ps at SS, 55,210 instances, equiv against the
+patched RTL's synthesis and rtl against revision B's RTL passing, own
+checks failing on none. Its verdict ended at 17:03.
+
 Revision B at ECO was not rebuilt: its round follows B's on the route lock,
 and the run ended first. A sampler of used memory every 30 s read at most
 43.6 GB of 47 (15:37, revision B's detailed route beside the base's and

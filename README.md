@@ -38,7 +38,7 @@ the six revisions again.
 |---|---|---|---|---|
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | b91cfac | SIGNOFF OPEN: 26 pass; die area and clock-pin slew listed as open |
 | ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | b91cfac | SIGNOFF OPEN: 27 pass; the base's die area and clock-pin slew listed as open |
-| B | 1.188 GHz (841.75 ps) | base, functional round | b91cfac | being rebuilt |
+| B | 1.188 GHz (841.75 ps) | base, functional round | b91cfac | SIGNOFF OPEN: 27 pass; the base's die area and clock-pin slew listed as open |
 | B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | b91cfac | not rebuilt in S19: its round follows B's on the route lock and did not fit in the run |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | 883a63b | SIGNOFF PASS, 28 checks |
 | C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | 883a63b | SIGNOFF PASS, 29 checks |
