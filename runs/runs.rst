@@ -99,6 +99,7 @@ S19  b91cfac  clock tree    52002  +9.2      0         +8.4       --        --  
 S19  b91cfac  global route  52002  +20.2     0         +10.1      0         --    --        s19
 S19  b91cfac  sign-off      55161  +38.0     0         +7.6       0         0     --        s19
 S19  b91cfac  E sign-off    55163  +10.9     0         +10.1      0         0     --        s19
+S19  b91cfac  B sign-off    55210  +37.7     0         +10.1      0         0     --        s19
 BF1  a40252a  clock tree    52002  +21.9     0         -3.5       --        --    --        s19
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
