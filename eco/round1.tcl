@@ -34,6 +34,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+repair_hold_rest 10 2
 set_dont_use [get_lib_cells $hold_cells]
 
 foreach object $held {

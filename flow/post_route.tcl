@@ -120,6 +120,29 @@ foreach inst [$block getInsts] {
 }
 set routed_pins [net_pins $block]
 
+# Second hold pass
+# repair_timing -hold leaves an endpoint under the margin when it judges that
+# a buffer there would cost setup (RSZ-0064), however much setup slack the
+# path has. On the base of 1d0dd7b that was the head of scan chain 0
+# (scan_in[0] to the SI pin of a window write register, 229 ps of setup
+# slack at SS), which the post-route stage left at -0.3 ps at FF and
+# sign-off read at -0.7 ps. A second pass that may trade setup takes only the
+# endpoints still under the margin, and does nothing when there are none;
+# the figures after the route show what it cost.
+proc repair_hold_rest {margin buffer_percent} {
+    set short [find_timing_paths -path_delay min -slack_max $margin \
+        -group_path_count 1000 -endpoint_path_count 1]
+    if {[llength $short] == 0} {
+        return
+    }
+    puts "second hold pass: [llength $short] endpoints under $margin ps"
+    foreach path $short {
+        puts "  [get_full_name [$path pin]] [sta::format_time [$path slack] 1]"
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent \
+        -allow_setup_violations
+}
+
 # Repair
 # ECO_EDITS names a Tcl file that replaces the default repair, for a timing
 # ECO round with its own edits. It runs here, in this scope, and may set
@@ -134,6 +157,7 @@ if {$edits ne ""} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    repair_hold_rest $eco_hold_margin $hold_buffer_percent
     set_dont_use [get_lib_cells $hold_cells]
 }
 
