@@ -101,6 +101,13 @@ S19  b91cfac  sign-off      55161  +38.0     0         +7.6       0         0   
 S19  b91cfac  E sign-off    55163  +10.9     0         +10.1      0         0     --        s19
 S19  b91cfac  B sign-off    55210  +37.7     0         +10.1      0         0     --        s19
 BF1  a40252a  clock tree    52002  +21.9     0         -3.5       --        --    --        s19
+S20  1d0dd7b  C clock tree  52412  +26.1     0         +4.1       --        --    --        s20
+S20  1d0dd7b  C gl. route   52412  +25.8     0         +7.9       0         --    --        s20
+S20  1d0dd7b  C sign-off    55344  +34.2     0         +7.4       0         0     --        s20
+S20  1d0dd7b  CE sign-off   55346  +10.3     0         +10.2      0         0     --        s20
+S20  1d0dd7b  clock tree    52002  +21.9     0         -3.5       --        --    --        s20
+S20  1d0dd7b  global route  52002  +23.8     0         +10.0      0         --    --        s20
+S20  1d0dd7b  sign-off      55207  +36.4     0         -0.7       0         0     --        s20
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 CP1 to CP6 are revision C's outline and arrangement trials, CR1 C's flow at
@@ -119,7 +126,9 @@ the window write register: C and C at ECO (CE) from 883a63b, the base and
 the ECO round (E) from b91cfac, whose base and E sign-off rows read SIGNOFF
 OPEN on the die goal and the clock-pin slew. BF1 is the base of a40252a
 (1.0's core kept, gate copies bounded to 30 um) through the clock tree, in
-a build folder of its own.
+a build folder of its own. S20 is the six revisions on 1.0's core for the
+base and bounded gate copies: C and C at ECO from 1d0dd7b, whose base
+sign-off row failed slack on one hold endpoint at FF (SIGNOFF FAIL).
 
 Cells is the synthesized cell count on rows up to the clock tree and
 global route, and the routed instance count (signoff's placed cells,

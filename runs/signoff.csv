@@ -51,37 +51,37 @@ hyrrokkin_mc_b_eco,timed_endpoints,35186
 hyrrokkin_mc_b_eco,wire_length_um,385327
 hyrrokkin_mc_c,bench_lanes,2
 hyrrokkin_mc_c,bench_pixels_per_clock,2
-hyrrokkin_mc_c,cell_area_um2,8031.64
+hyrrokkin_mc_c,cell_area_um2,8039.32
 hyrrokkin_mc_c,core_area_um2,21030.9
 hyrrokkin_mc_c,die_area_um2,22337.7
 hyrrokkin_mc_c,excepted_endpoints,370
 hyrrokkin_mc_c,exceptions,16
 hyrrokkin_mc_c,full_rate_share,1
-hyrrokkin_mc_c,hold_slack_ns,0.003603
+hyrrokkin_mc_c,hold_slack_ns,0.007436
 hyrrokkin_mc_c,max_delays_ns,0.84175
 hyrrokkin_mc_c,period_ns,0.84175
-hyrrokkin_mc_c,power_mw,143.643
-hyrrokkin_mc_c,setup_slack_ns,0.030849
+hyrrokkin_mc_c,power_mw,143.7
+hyrrokkin_mc_c,setup_slack_ns,0.034214
 hyrrokkin_mc_c,synth_cells,52412
-hyrrokkin_mc_c,timed_endpoints,36238
-hyrrokkin_mc_c,wire_length_um,373125
+hyrrokkin_mc_c,timed_endpoints,36242
+hyrrokkin_mc_c,wire_length_um,374801
 hyrrokkin_mc_c_eco,bench_lanes,2
 hyrrokkin_mc_c_eco,bench_pixels_per_clock,2
-hyrrokkin_mc_c_eco,cell_area_um2,8031.64
+hyrrokkin_mc_c_eco,cell_area_um2,8039.53
 hyrrokkin_mc_c_eco,core_area_um2,21030.9
 hyrrokkin_mc_c_eco,die_area_um2,22337.7
-hyrrokkin_mc_c_eco,eco_touched_pct,0.0126644
+hyrrokkin_mc_c_eco,eco_touched_pct,0.0252963
 hyrrokkin_mc_c_eco,excepted_endpoints,370
 hyrrokkin_mc_c_eco,exceptions,16
 hyrrokkin_mc_c_eco,full_rate_share,1
-hyrrokkin_mc_c_eco,hold_slack_ns,0.00363
+hyrrokkin_mc_c_eco,hold_slack_ns,0.01016
 hyrrokkin_mc_c_eco,max_delays_ns,0.80939
 hyrrokkin_mc_c_eco,period_ns,0.80939
-hyrrokkin_mc_c_eco,power_mw,147.358
-hyrrokkin_mc_c_eco,setup_slack_ns,0.010124
+hyrrokkin_mc_c_eco,power_mw,147.417
+hyrrokkin_mc_c_eco,setup_slack_ns,0.010314
 hyrrokkin_mc_c_eco,synth_cells,52412
-hyrrokkin_mc_c_eco,timed_endpoints,36238
-hyrrokkin_mc_c_eco,wire_length_um,373126
+hyrrokkin_mc_c_eco,timed_endpoints,36242
+hyrrokkin_mc_c_eco,wire_length_um,374800
 hyrrokkin_mc_eco,bench_lanes,2
 hyrrokkin_mc_eco,bench_pixels_per_clock,2
 hyrrokkin_mc_eco,cell_area_um2,8017.8

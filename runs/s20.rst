@@ -1,0 +1,95 @@
+S20: the six revisions on the current RTL
+=========================================
+
+S20 builds and signs off the six revisions on the RTL with the window write
+register (commit e4648ed), with the base's core size fixed at 1.0's and
+clock-gate copies bounded to 30 um each way (commit a40252a), which S19 had
+tried only through the clock tree. Every run named here started from a
+clean checkout with no HOME.
+
+First run, 1d0dd7b
+------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of 1d0dd7b,
+started at 17:18 UTC. Commit 1d0dd7b emptied ``signoff/pending``, which is
+no stage's input. A clean-clone CI run of the same commit passed in 12 min
+32 s beside it.
+
+Revision C and C at ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================  ==========  ==========  ============  ===============
+C stage           Setup SS    At 809.39   Hold FF       Time
+================  ==========  ==========  ============  ===============
+Clock tree        +26.1 ps    -1.6 ps     +4.1 ps       221 s
+Global route      +25.8 ps    --          +7.9 ps       0 overflow
+Detailed route    --          --          --            1,836 s, 0 viol.
+Post-route        +33.9 ps    --          +7.4 ps       3,127 s
+C's round         --          +10.3 ps    +10.2 ps      3,259 s
+================  ==========  ==========  ============  ===============
+
+The tree figures differ from S19's (+26.7 ps, +1.4 ps at FF): the bound on
+gate copies changes C's tree as well as the base's. The stage times include
+waits on the route lock.
+
+===================================  ==================  ==================  ==================
+signoff, S20 (1d0dd7b)               C                   C at ECO            C in S19
+===================================  ==================  ==================  ==================
+Verdict                              PASS, 28            PASS, 29            PASS, 28 / 29
+Setup at SS                          +34.2 ps            +10.3 ps            +30.8 / +10.1 ps
+Hold at FF / SS                      +7.4 / +31.6 ps     +10.2 / +31.6 ps    +3.6 / +5.3 ps
+Port skew, worst corner              35.0 ps             35.0 ps             29.2 / 29.7 ps
+Clock-pin slew at TT                 41.6 ps             41.6 ps             48.9 ps
+Drop, VDD / VSS                      2.01 / 2.11%        2.05 / 2.16%        2.01 / 2.11%
+Power                                143.7 mW            147.4 mW            143.6 / 147.4 mW
+Placed instances, utilization        55,344, 63.8%       55,346, 63.8%       55,273, 63.8%
+Die                                  22,338 um2          22,338 um2          22,338 um2
+SLVT share (floorplan check)         12.4%               12.4%               12.4%
+Hold buffers                         1,570               1,572               1,518
+Touch                                --                  14 (0.03%)          7 (0.01%)
+Mutants, all and control             30/30, 19/20        30/30, 19/20        --
+Coverage, lines and branches         100%, 100%          100%, 100%          --
+===================================  ==================  ==================  ==================
+
+C's round resized 12 cells and added 2 hold buffers (``eco_touch``: 14 of
+55,362, 0.03%; signoff's touch goal 0.025%), and the grid (48,949 supply
+shapes) is unchanged. Own checks failed on neither: floorplan check, scan
+shift (9 chains, 1,809 bits), reset simulation, hold buffers, worst paths at
+SS and FF, ``eco_touch`` and ``grid_unchanged``. Views of both were written
+and read back by make.
+
+.. figure:: images/revision_c_s20_layout.png
+   :width: 100%
+
+   Revision C's routed layout from this run, drawn by ``flow/image.py`` from
+   its ``final.def`` by ``make`` in the checkout of 1d0dd7b.
+
+The base
+~~~~~~~~
+
+The base's route waited 1,643 s for the lock behind C's. It routed clean,
+and read SIGNOFF FAIL with 27 checks passing: 1.0's outline (28,018 um2)
+and 56.8 ps of clock-pin slew at TT now pass, and slack fails on one hold
+endpoint at FF, -0.7 ps from ``scan_in[0]`` to the SI pin of
+``g_reference[1].u_window.write_odd[39]``, the head of scan chain 0 and one
+of the window write registers. Its other figures: setup +36.4 ps, hold
++13.2 ps at SS, port skew 40.2 ps (at most 42.1), drop 2.00% on VDD and
+2.10% on VSS, 144.2 mW, 55,207 instances at 50.6%, SLVT 13.9%, 1,583 hold
+buffers.
+
+The post-route stage's ``repair_timing -hold`` had left that endpoint at
+-0.1 ps (RSZ-0064), and the ECO round's repair, which had started on this
+base, inserted nothing on it either. The path has 229 ps of setup slack
+at SS. A probe on the base's routed database, in a build folder of its own,
+ran the stage's repair and then ``repair_timing -hold
+-allow_setup_violations``: that put one HB4 on the path (+60.3 ps at FF on
+placement parasitics) and left the worst setup slack at +37.3 ps. Commit
+c11e643 adds that second pass to the post-route stage, timing round 1 and
+revision B's round, run only for endpoints still under the margin. The
+ECO round of 1d0dd7b was stopped in its wait for the route lock, and the
+revision B rounds, which follow it, had not started.
+
+Revision C's post-route stage ended its first hold pass at +10.013 ps,
+above the 10 ps margin, so the second pass finds nothing to do there, and C's round does
+not call it. C and C at ECO were not rebuilt at c11e643; their verdicts are
+those of 1d0dd7b.
