@@ -93,3 +93,64 @@ Revision C's post-route stage ended its first hold pass at +10.013 ps,
 above the 10 ps margin, so the second pass finds nothing to do there, and C's round does
 not call it. C and C at ECO were not rebuilt at c11e643; their verdicts are
 those of 1d0dd7b.
+
+Second run, c11e643
+-------------------
+
+``make -k -j 4 release-base release-eco release-b release-b-eco
+SIGNOFF_ARGS=--record`` in a clean checkout of c11e643, started at 19:50
+UTC, into which the base's build folder of the first run was copied. Every
+stage is keyed on the content of its inputs, and c11e643 changes none of
+the inputs of synthesis, floorplan, placement, clock tree or detailed
+route, so make reused those and ran the base's post-route stage and
+everything after it again.
+
+The base
+~~~~~~~~
+
+================  ==========  ==========  ============  ===============
+Base stage        Setup SS    At 809.39   Hold FF       Time
+================  ==========  ==========  ============  ===============
+Clock tree        +21.9 ps    -9.4 ps     -3.5 ps       210 s (run 1)
+Global route      +23.8 ps    --          +10.0 ps      0 overflow
+Detailed route    --          --          --            3,294 s, 0 viol.
+Routed, RC        +37.3 ps    --          -0.9 ps       --
+Post-route        +36.4 ps    --          +10.0 ps      1,850 s
+ECO round (E)     --          +10.9 ps    +10.1 ps      1,766 s
+================  ==========  ==========  ============  ===============
+
+The detailed route's time includes 1,643 s of waiting for the lock. The
+post-route stage's first hold pass inserted 50 buffers and left
+``g_reference[1].u_window.write_odd[39]/SI`` at -0.1 ps (RSZ-0064); the
+second pass took that endpoint alone and put one HB4 on it (worst hold
+slack +10.1 ps on its estimate), and the stage's figures after the route read +10.0 ps at
+FF with no failing endpoint. The ECO round resized two cells and needed no
+hold buffer.
+
+===================================  ==================  ==================  ==================
+signoff, S20 (c11e643)               Base                ECO (E)             Base in S19
+===================================  ==================  ==================  ==================
+Verdict                              PASS, 28            PASS, 29            OPEN, 26 pass
+Setup at SS                          +36.4 ps            +10.9 ps            +38.0 ps
+Hold at FF / SS                      +10.0 / +28.1 ps    +10.1 / +28.1 ps    +7.6 / +19.1 ps
+Port skew, worst corner              40.2 ps (42.1)      40.1 ps (40.5)      31.2 ps
+Clock-pin slew at TT                 56.8 ps             56.8 ps             65.5 ps
+Drop, VDD / VSS                      2.00 / 2.10%        2.05 / 2.14%        2.08 / 2.12%
+Power                                144.2 mW            147.9 mW            144.1 mW
+Placed instances, utilization        55,208, 50.6%       55,208, 50.6%       55,161, 50.1%
+Die                                  28,018 um2          28,018 um2          28,247 um2
+SLVT share (floorplan check)         13.9%               13.9%               14.4%
+Hold buffers                         1,584               1,584               1,503
+Touch                                --                  2 (0.00%)           --
+Mutants, all and control             30/30, 20/20        30/30, 20/20        30/30, 20/20
+Coverage, lines and branches         100%, 100%          100%, 100%          --
+===================================  ==================  ==================  ==================
+
+The die goal (1.0's outline) and the clock-pin slew, open in S19, pass.
+The worst clock-pin slew and the worst port skew are both at
+``u_fifo.level[1]``, whose clock arrives 40 ps after the mean of the port
+registers at SS; against the ECO period's bar of 40.5 ps that leaves
+0.4 ps. Own checks failed on neither: floorplan check, scan shift (9
+chains, 1,809 bits), reset simulation (base), hold buffers, and on the
+round ``eco_touch`` (2 of 55,226) and ``grid_unchanged`` (66,633
+supply shapes equal). Views of both were written and read back by make.

@@ -1,20 +1,20 @@
 name,figure,value
 hyrrokkin_mc,bench_lanes,2
 hyrrokkin_mc,bench_pixels_per_clock,2
-hyrrokkin_mc,cell_area_um2,8017.53
-hyrrokkin_mc,core_area_um2,26775.9
-hyrrokkin_mc,die_area_um2,28246.9
+hyrrokkin_mc,cell_area_um2,8034.25
+hyrrokkin_mc,core_area_um2,26552.8
+hyrrokkin_mc,die_area_um2,28017.8
 hyrrokkin_mc,excepted_endpoints,340
 hyrrokkin_mc,exceptions,16
 hyrrokkin_mc,full_rate_share,1
-hyrrokkin_mc,hold_slack_ns,0.007566
+hyrrokkin_mc,hold_slack_ns,0.010029
 hyrrokkin_mc,max_delays_ns,0.84175
 hyrrokkin_mc,period_ns,0.84175
-hyrrokkin_mc,power_mw,144.132
-hyrrokkin_mc,setup_slack_ns,0.037985
+hyrrokkin_mc,power_mw,144.202
+hyrrokkin_mc,setup_slack_ns,0.036377
 hyrrokkin_mc,synth_cells,52002
-hyrrokkin_mc,timed_endpoints,36214
-hyrrokkin_mc,wire_length_um,389426
+hyrrokkin_mc,timed_endpoints,36298
+hyrrokkin_mc,wire_length_um,386365
 hyrrokkin_mc_b,bench_lanes,2
 hyrrokkin_mc_b,bench_pixels_per_clock,2
 hyrrokkin_mc_b,cell_area_um2,8023.67
@@ -84,18 +84,18 @@ hyrrokkin_mc_c_eco,timed_endpoints,36242
 hyrrokkin_mc_c_eco,wire_length_um,374800
 hyrrokkin_mc_eco,bench_lanes,2
 hyrrokkin_mc_eco,bench_pixels_per_clock,2
-hyrrokkin_mc_eco,cell_area_um2,8017.8
-hyrrokkin_mc_eco,core_area_um2,26775.9
-hyrrokkin_mc_eco,die_area_um2,28246.9
-hyrrokkin_mc_eco,eco_touched_pct,0.0380704
+hyrrokkin_mc_eco,cell_area_um2,8034.25
+hyrrokkin_mc_eco,core_area_um2,26552.8
+hyrrokkin_mc_eco,die_area_um2,28017.8
+hyrrokkin_mc_eco,eco_touched_pct,0.00362266
 hyrrokkin_mc_eco,excepted_endpoints,340
 hyrrokkin_mc_eco,exceptions,16
 hyrrokkin_mc_eco,full_rate_share,1
-hyrrokkin_mc_eco,hold_slack_ns,0.010109
+hyrrokkin_mc_eco,hold_slack_ns,0.010057
 hyrrokkin_mc_eco,max_delays_ns,0.80939
 hyrrokkin_mc_eco,period_ns,0.80939
-hyrrokkin_mc_eco,power_mw,147.868
-hyrrokkin_mc_eco,setup_slack_ns,0.010861
+hyrrokkin_mc_eco,power_mw,147.937
+hyrrokkin_mc_eco,setup_slack_ns,0.0109
 hyrrokkin_mc_eco,synth_cells,52002
-hyrrokkin_mc_eco,timed_endpoints,36214
-hyrrokkin_mc_eco,wire_length_um,389420
+hyrrokkin_mc_eco,timed_endpoints,36298
+hyrrokkin_mc_eco,wire_length_um,386364

@@ -11,15 +11,15 @@ flags in STATUS write-one-to-clear. Revision C is revision B implemented
 again in a die 20% smaller, for a chip with less room on the video hub's
 edge.
 
-![Routed layout of run S18](doc/images/layout.png)
+![Routed layout of run S20](doc/images/layout.png)
 
 Routed layout of the base revision, drawn by `flow/image.py` from the
-`final.def` of the release run S18 by `make build/hyrrokkin_mc/final.png`
-in its checkout (the DEF is S15's and S17's byte for byte, and so is the
-picture): wires on M3 to M7, cell outlines behind them. The two reference
-windows (eight 128 x 64 register files each, mirrored in pairs) sit above
-their fill pins on the south edge, the vector buffer centre-east, and the
-logic above. Revision C's layout is in `runs/revision_c.rst`.
+`final.def` of run S20 (checkout of c11e643) with the command of
+`make build/hyrrokkin_mc/final.png`: wires on M3 to M7, cell outlines
+behind them. The two reference windows (eight 128 x 64 register files each,
+mirrored in pairs) sit above their fill pins on the south edge, the vector
+buffer centre-east, and the logic above. Revision C's layout is in
+`runs/s20.rst`.
 
 ## Sign-off (run S19)
 
