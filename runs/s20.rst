@@ -154,3 +154,20 @@ registers at SS; against the ECO period's bar of 40.5 ps that leaves
 chains, 1,809 bits), reset simulation (base), hold buffers, and on the
 round ``eco_touch`` (2 of 55,226) and ``grid_unchanged`` (66,633
 supply shapes equal). Views of both were written and read back by make.
+
+Revision B
+~~~~~~~~~~
+
+Revision B's round (``eco/revision_b_base.tcl`` on the base's final
+database) read SIGNOFF PASS with 29 checks: setup +36.7 ps, hold +10.1 ps
+at FF and +28.1 ps at SS, port skew 40.0 ps, clock-pin slew 56.8 ps, drop
+2.00% on VDD and 2.10% on VSS, 144.2 mW, 55,254 instances at 50.6%.
+equiv proved 8,263 register next states and 98 outputs equal to the
+patched RTL's synthesis, and rtl 8,735 next states and 98 outputs equal to
+revision B's RTL; mutants 30 of 30 and 19 of 20 (control survivor 92, as
+before), coverage 100% of lines and branches. The round added 60 cells and
+removed 14 (``eco_touch``: 74 of 55,226, 0.13%), the grid is unchanged
+(66,633 supply shapes), and its own checks failed on none: floorplan check
+(SLVT 13.9%), scan shift (9 chains, 1,809 bits, chain 3 at 1,018 flops),
+hold buffers (1,585). The round's hold repair took one endpoint up to the
+margin and left none under it, so the second pass did not run.

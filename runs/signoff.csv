@@ -17,21 +17,21 @@ hyrrokkin_mc,timed_endpoints,36298
 hyrrokkin_mc,wire_length_um,386365
 hyrrokkin_mc_b,bench_lanes,2
 hyrrokkin_mc_b,bench_pixels_per_clock,2
-hyrrokkin_mc_b,cell_area_um2,8023.67
-hyrrokkin_mc_b,core_area_um2,26775.9
-hyrrokkin_mc_b,die_area_um2,28246.9
-hyrrokkin_mc_b,eco_touched_pct,0.135966
+hyrrokkin_mc_b,cell_area_um2,8040.11
+hyrrokkin_mc_b,core_area_um2,26552.8
+hyrrokkin_mc_b,die_area_um2,28017.8
+hyrrokkin_mc_b,eco_touched_pct,0.134039
 hyrrokkin_mc_b,excepted_endpoints,370
 hyrrokkin_mc_b,exceptions,16
 hyrrokkin_mc_b,full_rate_share,1
-hyrrokkin_mc_b,hold_slack_ns,0.010107
+hyrrokkin_mc_b,hold_slack_ns,0.010073
 hyrrokkin_mc_b,max_delays_ns,0.84175
 hyrrokkin_mc_b,period_ns,0.84175
-hyrrokkin_mc_b,power_mw,144.148
-hyrrokkin_mc_b,setup_slack_ns,0.037698
+hyrrokkin_mc_b,power_mw,144.217
+hyrrokkin_mc_b,setup_slack_ns,0.036718
 hyrrokkin_mc_b,synth_cells,52412
-hyrrokkin_mc_b,timed_endpoints,36238
-hyrrokkin_mc_b,wire_length_um,390587
+hyrrokkin_mc_b,timed_endpoints,36322
+hyrrokkin_mc_b,wire_length_um,387524
 hyrrokkin_mc_b_eco,bench_lanes,2
 hyrrokkin_mc_b_eco,bench_pixels_per_clock,2
 hyrrokkin_mc_b_eco,cell_area_um2,7975.54

@@ -21,47 +21,44 @@ mirrored in pairs) sit above their fill pins on the south edge, the vector
 buffer centre-east, and the logic above. Revision C's layout is in
 `runs/s20.rst`.
 
-## Sign-off (run S19)
+## Sign-off (run S20)
 
-Each reference window now registers a fill beat once more before writing
-it, so a beat taken in the credit cycle of a freed slot is written one edge
+Each reference window registers a fill beat once more before writing it,
+so a beat taken in the credit cycle of a freed slot is written one edge
 after the freed quad's last read (specification, section "Slot states"). In
 release 1.2 (b3feef8) and earlier, that write and that read fell on one
 edge, on the macro's two clock pins, whose order the macro does not define;
 those releases must not be used with a hub that sends a slot's first beat
-in its credit cycle. The flow also maps the blend units in an ABC run of
-their own, and the scan chain reorder keeps the path to each scan output
-apart from functional loads. Run S19 (`runs/s19.rst`) builds and signs off
-the six revisions again.
+in its credit cycle. With that RTL the flow maps the blend units in an ABC
+run of their own, the scan chain reorder keeps the path to each scan output
+apart from functional loads, the base keeps 1.0's core size, clock-gate
+copies are bounded to 30 um each way, and the post-route stage and the
+rounds take a second hold pass for endpoints that the first leaves under
+the margin. Run S20 (`runs/s20.rst`) builds and signs off the six
+revisions.
 
-| Revision | Core clock | Start | Checkout | `make release-NAME SIGNOFF_ARGS=--record` (S19) |
+| Revision | Core clock | Start | Checkout | `signoff run --record` (S20) |
 |---|---|---|---|---|
-| base | 1.188 GHz (841.75 ps) | the flow from RTL | b91cfac | SIGNOFF OPEN: 26 pass; die area and clock-pin slew listed as open |
-| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | b91cfac | SIGNOFF OPEN: 27 pass; the base's die area and clock-pin slew listed as open |
-| B | 1.188 GHz (841.75 ps) | base, functional round | b91cfac | SIGNOFF OPEN: 27 pass; the base's die area and clock-pin slew listed as open |
-| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | b91cfac | not rebuilt in S19: its round follows B's on the route lock and did not fit in the run |
-| C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | 883a63b | SIGNOFF PASS, 28 checks |
-| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | 883a63b | SIGNOFF PASS, 29 checks |
+| base | 1.188 GHz (841.75 ps) | the flow from RTL | c11e643 | SIGNOFF PASS, 28 checks |
+| ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | c11e643 | SIGNOFF PASS, 29 checks |
+| B | 1.188 GHz (841.75 ps) | base, functional round | c11e643 | @B@ |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | c11e643 | @BE@ |
+| C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | 1d0dd7b | SIGNOFF PASS, 28 checks |
+| C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | 1d0dd7b | SIGNOFF PASS, 29 checks |
 
-Revision C's databases come from a clean checkout of 883a63b. The base of
-that checkout failed equiv on one filter register, because the chain
-reorder had moved a buffer that served both a filter gate and a scan output
-(fixed in b91cfac), so the base and its three rounds are built again from a
-clean checkout of b91cfac. C's clock-tree database under b91cfac's script is
-S19's byte for byte. Before their verdicts the checkouts took the bank
-model of f38634a and the pending list of the commit that records each
-verdict, neither of which is an input of any stage.
-
-The base and its rounds are open in S19 on two items, listed in
-`signoff/pending`: the die (28,247 um2 against 28,050), because the
-floorplan sized the core from the larger synthesized area, and the
-clock-pin slew at TT (65.5 ps against 60), behind one clock-gate copy whose
-registers spread over 33 x 44 um. Commit a40252a keeps 1.0's core size and
-bounds each gate copy to 30 um; it has been tried through the clock tree
-(1.0's outline, 55.1 ps of slew on placement parasitics) but not yet routed,
-so the base, the ECO revision and both revision B rounds are not signed off
-on the current RTL. Revision C's S19 databases are those of 883a63b's flow,
-which is C's flow up to the gate-copy bound.
+Each verdict comes from `make release-NAME SIGNOFF_ARGS=--record` (or
+`make signoff`) in a clean checkout with no HOME. Revision C's databases
+come from a checkout of 1d0dd7b. The base of that checkout read SIGNOFF
+FAIL on one hold endpoint at FF (-0.7 ps, `scan_in[0]` to the head of scan
+chain 0), which the post-route stage's repair had left at -0.1 ps
+(RSZ-0064) though the path has 229 ps of setup slack. Commit c11e643 adds
+a second hold pass for such endpoints; the base from its post-route stage
+on and its three rounds come from a checkout of c11e643, into which the
+base's build folder of 1d0dd7b was copied, so make reused the stages up to
+the detailed route, whose inputs c11e643 does not change. C was not
+rebuilt at c11e643: its post-route stage ended the first hold pass at
++10.013 ps, above the 10 ps margin, where the second pass does nothing, and C's
+round does not call it. `signoff/pending` is empty.
 
 ## Revision C
 
@@ -77,9 +74,9 @@ placement trials).
 C's synthesis maps the blend units in an ABC run of their own, as the
 base's does, because in one run with the flat design ABC relaxed the
 blend's sums into ripple chains of majority gates. C then closes 1.188 GHz
-at +30.8 ps and 1.2355 GHz at +10.1 ps after C's own round
-(`eco/revision_c_round.tcl`, which resized seven cells), both signed off in
-S19. The earlier attempts on C's flat synthesis, which left C at 1.2355 GHz
+at +34.2 ps and 1.2355 GHz at +10.3 ps after C's own round
+(`eco/revision_c_round.tcl`, which resized 12 cells and added 2 hold
+buffers), both signed off in S20. The earlier attempts on C's flat synthesis, which left C at 1.2355 GHz
 14.5 ps short, and the trials are recorded in `runs/revision_c.rst`.
 
 ## Targets
@@ -117,27 +114,27 @@ on them is an estimate (see the integration notes, section "SRAM views").
 
 ### Targets of revision C
 
-Figures are signoff's from S19 (C's checkout of 883a63b) unless the last
+Figures are signoff's from S20 (C's checkout of 1d0dd7b) unless the last
 column names a script. Release 1.0's figure from S15 is given for
 comparison.
 
-| Target | Specified | C (S19) | C at ECO (S19) | 1.0 (S15) | Measured by |
+| Target | Specified | C (S20) | C at ECO (S20) | 1.0 (S15) | Measured by |
 |---|---|---|---|---|---|
 | Die area | at most 22,400 um2, about 1.6:1, long edge south | 22,338 um2, 188.028 x 118.8 um, core 1.60:1 | same | 28,018 um2 | goals, placement |
-| Setup at SS, 5% OCV, 3% uncertainty | met | +30.8 ps | +10.1 ps | +35.6 / +7.6 ps | slack |
-| Hold at FF / SS | met | +3.6 / +5.3 ps | +3.6 / +5.3 ps | +8.6 / +14.7 ps | slack |
-| Port skew, worst corner | at most 5% of the period | 29.2 ps (42.1) | 29.7 ps (40.5) | 27.4 ps | clocks |
-| Clock-pin slew at TT | at most 60 ps | 48.9 ps | 48.9 ps | 52.6 ps | clocks |
+| Setup at SS, 5% OCV, 3% uncertainty | met | +34.2 ps | +10.3 ps | +35.6 / +7.6 ps | slack |
+| Hold at FF / SS | met | +7.4 / +31.6 ps | +10.2 / +31.6 ps | +8.6 / +14.7 ps | slack |
+| Port skew, worst corner | at most 5% of the period | 35.0 ps (42.1) | 35.0 ps (40.5) | 27.4 ps | clocks |
+| Clock-pin slew at TT | at most 60 ps | 41.6 ps | 41.6 ps | 52.6 ps | clocks |
 | Static IR drop, VDD / VSS | at most 3% per rail | 2.01 / 2.11% | 2.05 / 2.16% | 2.00 / 2.09% | ir |
 | SLVT share | at most 25% | 12.4% | 12.4% | 13.3% | `scripts/check_floorplan.tcl` |
-| ECO touch | at most 4% of instances | -- | 7 of 55,291 (0.01%) | 0.01% | `scripts/eco_touch.tcl` |
+| ECO touch | at most 4% of instances | -- | 14 of 55,362 (0.03%) | 0.01% | `scripts/eco_touch.tcl` |
 | Frozen pins, outline, logic, grid, tree, M8 to M9 | unchanged against C's routed database | -- | 0 changes; 48,949 supply shapes equal | -- | frozen, `scripts/grid_unchanged.tcl` |
 | Full-rate share | at least 0.99 | 1.00 | 1.00 | 1.00 | bench |
-| Placed instances, utilization | (own figures) | 55,273, 63.8% | 55,273, 63.8% | 55,457, 50.3% | placement |
-| Hold buffers | (own figure) | 1,518 | 1,518 | 1,521 | `scripts/hold_buffers.tcl` |
-| Power | (own figure) | 143.6 mW (macros 114.3) | 147.4 mW (116.8) | 143.3 mW | power |
+| Placed instances, utilization | (own figures) | 55,344, 63.8% | 55,346, 63.8% | 55,457, 50.3% | placement |
+| Hold buffers | (own figure) | 1,570 | 1,572 | 1,521 | `scripts/hold_buffers.tcl` |
+| Power | (own figure) | 143.7 mW (macros 114.3) | 147.4 mW (116.8) | 143.3 mW | power |
 
-C's round resized seven cells and added none.
+C's round resized 12 cells and added 2 hold buffers.
 
 ## Other figures
 
@@ -184,7 +181,7 @@ statement without its semicolon, and times each model against the flat
 block at its corner (`model_compare/model_compare.txt`). The four
 released revisions have the same pins. `make revision-c-views` and
 `make revision-c-eco-views` do the same for revision C, whose outline and
-pin places differ; S19 wrote and read back the views of both. `doc/integration.rst` gives pins, clocks,
+pin places differ; S20 wrote and read back the views of both. `doc/integration.rst` gives pins, clocks,
 resets, port budgets, supplies, the model comparison and rebuilding.
 
 ## Known limitations
@@ -217,7 +214,12 @@ resets, port budgets, supplies, the model comparison and rebuilding.
   armed once both enables have been low together, and the scan shift
   builds the model without it. `fill_race` aims at one word of the freed
   quad's last pair (verification plan).
-- Revision C's hold margin at FF is 3.6 ps (S19), against 8.6 ps on 1.0.
+- The base's worst port skew and clock-pin slew are both at one FIFO
+  register (`u_fifo.level[1]`), whose clock arrives 40 ps after the mean of
+  the port registers at SS: 40.2 ps against 42.1 at 1.188 GHz, and 40.1 ps
+  against 40.5 at 1.2355 GHz, 0.4 ps of margin (S20).
+- The post-route stage's second hold pass may trade setup for hold; in S20
+  it took one endpoint, with 229 ps of setup slack, and left setup as it was.
 - The smallest outline tried for C (20,664 um2, core 1.70:1) routed
   globally without overflow but was not carried to detailed routing.
 
@@ -253,9 +255,9 @@ base and revision B the four-state reset simulation, and on the rounds
 seen failing on a bad input (records in `runs/`).
 
 The grid and the clock-tree structure are frozen for the rounds (see the
-specification's Clock trees and Power sections). `signoff/pending` lists
-the die goal and the clock-pin slew of the base and its three rounds, and
-nothing of revision C. The current sign-off is recorded in `runs/s19.rst`, release 1.1's
+specification's Clock trees and Power sections). `signoff/pending` is
+empty. The current sign-off is recorded in `runs/s20.rst`, S19's in
+`runs/s19.rst`, release 1.1's
 run in `runs/s15.rst`, release 1.2's in `runs/s17.rst` and
 `runs/s18.rst`, revision C in `runs/revision_c.rst`, revision B's rounds in
 `runs/revision_b.rst`, the worst paths in `runs/worst_paths.rst`, and the
@@ -283,9 +285,9 @@ four-state reset simulation and the scan shift through every chain of the
 placed netlist (`scripts/`), `signoff run --only
 design,bench,coverage,mutants` on revision B's patched copy, and revision
 C's synthesis and placement with its floorplan check and `signoff run
---early`. The four parts run side by side. Clean-clone runs of eb5f9d6
-and aec7c2c, with no HOME, took 12.1 and 15.7 minutes while S19's routes
-and sign-off runs shared the machine.
+--early`. The four parts run side by side. Clean-clone runs of eb5f9d6,
+aec7c2c and 1d0dd7b, with no HOME, took 12.1, 15.7 and 12.5 minutes while
+routes and sign-off runs shared the machine.
 
 `make signoff` runs one pipeline for each of the six revisions in a single
 make: the base's flow to GDS (synthesis, floorplan, placement, clock tree,
