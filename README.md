@@ -41,8 +41,8 @@ revisions.
 |---|---|---|---|---|
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | c11e643 | SIGNOFF PASS, 28 checks |
 | ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | c11e643 | SIGNOFF PASS, 29 checks |
-| B | 1.188 GHz (841.75 ps) | base, functional round | c11e643 | @B@ |
-| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | c11e643 | @BE@ |
+| B | 1.188 GHz (841.75 ps) | base, functional round | c11e643 | SIGNOFF PASS, 29 checks |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | c11e643 | not yet signed off in S20: its round follows B's on the route lock |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | 1d0dd7b | SIGNOFF PASS, 28 checks |
 | C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | 1d0dd7b | SIGNOFF PASS, 29 checks |
 
