@@ -111,6 +111,7 @@ S20  1d0dd7b  sign-off      55207  +36.4     0         -0.7       0         0   
 S20  c11e643  sign-off      55208  +36.4     0         +10.0      0         0     --        s20
 S20  c11e643  E sign-off    55208  +10.9     0         +10.1      0         0     --        s20
 S20  c11e643  B sign-off    55254  +36.7     0         +10.1      0         0     --        s20
+S20  c11e643  BE sign-off   55254  +10.9     0         +10.1      0         0     --        s20
 ===  =======  ============  =====  ========  ========  =========  ========  ====  ========  ======
 
 CP1 to CP6 are revision C's outline and arrangement trials, CR1 C's flow at
@@ -132,7 +133,7 @@ OPEN on the die goal and the clock-pin slew. BF1 is the base of a40252a
 a build folder of its own. S20 is the six revisions on 1.0's core for the
 base and bounded gate copies: C and C at ECO from 1d0dd7b, whose base
 sign-off row failed slack on one hold endpoint at FF (SIGNOFF FAIL), and
-the base from its post-route stage on, E and B from c11e643, whose second
+the base from its post-route stage on, E, B and BE from c11e643, whose second
 hold pass mends that endpoint, all SIGNOFF PASS.
 
 Cells is the synthesized cell count on rows up to the clock tree and

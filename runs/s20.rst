@@ -171,3 +171,56 @@ removed 14 (``eco_touch``: 74 of 55,226, 0.13%), the grid is unchanged
 (SLVT 13.9%), scan shift (9 chains, 1,809 bits, chain 3 at 1,018 flops),
 hold buffers (1,585). The round's hold repair took one endpoint up to the
 margin and left none under it, so the second pass did not run.
+
+Revision B at ECO
+~~~~~~~~~~~~~~~~~
+
+Revision B at ECO (``eco/revision_b_eco.tcl``: revision B's change and
+round 1 on the base's final database) read SIGNOFF PASS with 29 checks:
+setup +10.9 ps at 809.39 ps, hold +10.1 ps at FF and +28.1 ps at SS, port
+skew 40.1 ps (at most 40.5), clock-pin slew 56.8 ps, drop 2.05% on VDD and
+2.14% on VSS, 148.0 mW, 55,254 instances at 50.6%. equiv and rtl proved
+the same counts as on revision B; mutants 30 of 30 and 19 of 20, coverage
+100% of lines and branches. The round added B's 60 cells, removed its 14
+and resized 2 (``eco_touch``: 76 of 55,226, 0.14%; signoff's touch goal
+0.138%), the grid is unchanged, and its own checks failed on none.
+
+Time line and memory
+--------------------
+
+================================  ==============================================
+Step                              Time (UTC)
+================================  ==============================================
+First run (1d0dd7b)               17:18 to 20:15 (2 h 57 min): C's flow, the
+                                  base's flow, C's round; the base's sign-off
+                                  ended at 19:47 in SIGNOFF FAIL
+ECO round of 1d0dd7b stopped      19:40, waiting for the route lock
+Second run (c11e643)              19:50 to 22:16 (2 h 26 min): the base's
+                                  post-route stage and on, E, B and B at ECO
+Base, E, B and B at ECO verdicts  20:51, 21:24, 21:45, 22:16
+================================  ==============================================
+
+A sampler of used memory every 30 s, from 17:31 to the end of both runs,
+read at most 38.7 GB of 47 (20:59, while revision B's round and the ECO
+revision's views and sign-off ran).
+
+Worst setup paths
+-----------------
+
+``scripts/worst_paths.tcl`` at SS on each final database of the second
+run (five paths each, by hand in that checkout, with each revision's
+period and functional SDC):
+
+=============  ========  ==============================================
+Revision       Slack     Worst paths, in order
+=============  ========  ==============================================
+Base           +36.4 ps  position step, then F1 filter at +40.6 to +44.7
+ECO (E)        +10.9 ps  F1 filter, F1, position step at +12.7, F1, F1
+B              +36.7 ps  position step, then F1 filter at +40.6 to +44.1
+B at ECO       +10.9 ps  F1 filter, F1, position step at +12.4, F1, F1
+=============  ========  ==============================================
+
+The position step runs from ``u_sequencer.pixel[1]`` to
+``g_position[1].u_prev_position.axis_step[1].column_step[0]``, the F1
+filter paths from the tap fractions to ``row_value_f1``. No hold paths
+were read with the script in S20.

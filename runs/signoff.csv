@@ -34,21 +34,21 @@ hyrrokkin_mc_b,timed_endpoints,36322
 hyrrokkin_mc_b,wire_length_um,387524
 hyrrokkin_mc_b_eco,bench_lanes,2
 hyrrokkin_mc_b_eco,bench_pixels_per_clock,2
-hyrrokkin_mc_b_eco,cell_area_um2,7975.54
+hyrrokkin_mc_b_eco,cell_area_um2,8040.11
 hyrrokkin_mc_b_eco,core_area_um2,26552.8
 hyrrokkin_mc_b_eco,die_area_um2,28017.8
-hyrrokkin_mc_b_eco,eco_touched_pct,0.146059
+hyrrokkin_mc_b_eco,eco_touched_pct,0.137661
 hyrrokkin_mc_b_eco,excepted_endpoints,370
 hyrrokkin_mc_b_eco,exceptions,16
 hyrrokkin_mc_b_eco,full_rate_share,1
-hyrrokkin_mc_b_eco,hold_slack_ns,0.008371
+hyrrokkin_mc_b_eco,hold_slack_ns,0.010074
 hyrrokkin_mc_b_eco,max_delays_ns,0.80939
 hyrrokkin_mc_b_eco,period_ns,0.80939
-hyrrokkin_mc_b_eco,power_mw,147.002
-hyrrokkin_mc_b_eco,setup_slack_ns,0.007564
-hyrrokkin_mc_b_eco,synth_cells,50934
-hyrrokkin_mc_b_eco,timed_endpoints,35186
-hyrrokkin_mc_b_eco,wire_length_um,385327
+hyrrokkin_mc_b_eco,power_mw,147.953
+hyrrokkin_mc_b_eco,setup_slack_ns,0.01088
+hyrrokkin_mc_b_eco,synth_cells,52412
+hyrrokkin_mc_b_eco,timed_endpoints,36322
+hyrrokkin_mc_b_eco,wire_length_um,387524
 hyrrokkin_mc_c,bench_lanes,2
 hyrrokkin_mc_c,bench_pixels_per_clock,2
 hyrrokkin_mc_c,cell_area_um2,8039.32

@@ -42,7 +42,7 @@ revisions.
 | base | 1.188 GHz (841.75 ps) | the flow from RTL | c11e643 | SIGNOFF PASS, 28 checks |
 | ECO (round E) | 1.2355 GHz (809.39 ps) | base, timing round 1 | c11e643 | SIGNOFF PASS, 29 checks |
 | B | 1.188 GHz (841.75 ps) | base, functional round | c11e643 | SIGNOFF PASS, 29 checks |
-| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | c11e643 | not yet signed off in S20: its round follows B's on the route lock |
+| B at ECO | 1.2355 GHz (809.39 ps) | base, functional and timing round | c11e643 | SIGNOFF PASS, 29 checks |
 | C | 1.188 GHz (841.75 ps) | C's own flow from revision B's RTL | 1d0dd7b | SIGNOFF PASS, 28 checks |
 | C at ECO | 1.2355 GHz (809.39 ps) | C, C's own timing round | 1d0dd7b | SIGNOFF PASS, 29 checks |
 
@@ -81,36 +81,36 @@ buffers), both signed off in S20. The earlier attempts on C's flat synthesis, wh
 
 ## Targets
 
-Figures are from S15 on commit a64efb4, signoff's own unless the last
-column names a script, and the release 1.2 run S18 (commit b3feef8) read
-every one of them again. They are release 1.2's, before the window write
-register; S19's figures for the current RTL, with the base and its rounds
-open on the die goal and the clock-pin slew, are in `runs/s19.rst`.
+Figures are signoff's own from run S20 (checkout of c11e643, on the RTL
+with the window write register) unless the last column names a script.
+Release 1.2's figures (S15, read again in S18) are in `runs/s15.rst` and
+`runs/s18.rst`.
 
 | Target | Specified | Base | ECO | B | B at ECO | Measured by |
 |---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 3% uncertainty | met | +35.6 ps | +7.6 ps | +35.6 ps | +7.6 ps | slack |
-| Hold, 8 ps uncertainty | met at FF and SS | +8.6 / +14.7 ps | +8.6 / +14.7 ps | +8.5 / +14.5 ps | +8.4 / +14.3 ps | slack |
-| Port skew | at most 5% of the period | 27.4 ps (42.1) | 27.2 ps (40.5) | 27.2 ps (42.1) | 27.3 ps (40.5) | clocks |
-| Clock-pin slew at TT | at most 60 ps | 52.6 ps | 52.6 ps | 52.9 ps | 52.8 ps | clocks |
-| Static IR drop, VDD / VSS | at most 3% per rail | 2.00 / 2.09% | 2.05 / 2.13% | 2.00 / 2.09% | 2.05 / 2.13% | ir |
-| ECO touch | at most 4% of instances | -- | 7 (0.01%) | 73 (0.13%) | 80 (0.14%) | `scripts/eco_touch.tcl` |
+| Setup at SS, 5% OCV, 3% uncertainty | met | +36.4 ps | +10.9 ps | +36.7 ps | +10.9 ps | slack |
+| Hold, 8 ps uncertainty | met at FF and SS | +10.0 / +28.1 ps | +10.1 / +28.1 ps | +10.1 / +28.1 ps | +10.1 / +28.1 ps | slack |
+| Port skew | at most 5% of the period | 40.2 ps (42.1) | 40.1 ps (40.5) | 40.0 ps (42.1) | 40.1 ps (40.5) | clocks |
+| Clock-pin slew at TT | at most 60 ps | 56.8 ps | 56.8 ps | 56.8 ps | 56.8 ps | clocks |
+| Static IR drop, VDD / VSS | at most 3% per rail | 2.00 / 2.10% | 2.05 / 2.14% | 2.00 / 2.10% | 2.05 / 2.14% | ir |
+| ECO touch | at most 4% of instances | -- | 2 (0.00%) | 74 (0.13%) | 76 (0.14%) | `scripts/eco_touch.tcl` |
 | Frozen macros, pins, outline, grid, tree | unchanged | -- | 0 changes | 0 changes but the 18 added and removed flops | same as B | frozen, `scripts/grid_unchanged.tcl` |
-| SLVT share | at most 25% | 13.3% | 13.3% | 13.2% | 13.2% | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 25% | 13.9% | 13.9% | 13.9% | 13.9% | `scripts/check_floorplan.tcl` |
 | Full-rate share | at least 0.99 | 1.00 | 1.00 | 1.00 | 1.00 | bench |
-| Size | about 50,000 cells | 48,581 logic cells | same netlist | 47,830 (patched RTL) | same netlist | size |
+| Size | about 50,000 cells | 48,983 logic cells | same netlist | 49,329 (patched RTL) | same netlist | size |
 | Macros | 16 + 2 | 16 fakeregfile_128x64, 2 fakeram7_256x34 | same | same | same | macros |
 | Outline | die at most 28,050 um2, about 1.6:1, long edge south | 210.06 x 133.38 um (28,018 um2), core 1.59:1 | same | same | same | placement, goals |
 | Signal layers | M1 to M7 | M2 to M7 signals, M4 to M7 clocks | same | same | same | routing |
 | DRC, LVS | clean | 0 router violations, drc and lvs pass | same | same | same | drc, lvs, routing |
 
-ECO touch counts instances against the base's 55,475 (fillers and taps
+ECO touch counts instances against the base's 55,226 (fillers and taps
 aside). The revision B rounds add 60 cells (12 flops, 47 gates and one hold
-buffer) and remove 13 (6 flops and the 7 gates that only fed them); BE1 also
-resizes round 1's seven cells. signoff's own touch goal reads 0.13% and
-0.15%. signoff's drc draws its own sample of windows (62 of the die's 308).
-The memories have typical-only Liberty views, so every figure that depends
-on them is an estimate (see the integration notes, section "SRAM views").
+buffer) and remove 14 (6 flops, the 6 gates that only fed them and 2 of
+placement's buffers on their nets); B at ECO also resizes round 1's two
+cells. signoff's own touch goal reads 0.134% and 0.138%. signoff's drc
+draws its own sample of windows. The memories have typical-only Liberty
+views, so every figure that depends on them is an estimate (see the
+integration notes, section "SRAM views").
 
 ### Targets of revision C
 
@@ -139,19 +139,25 @@ C's round resized 12 cells and added 2 hold buffers.
 ## Other figures
 
 These are the project's own aims and the sign-off bars, not targets of the
-specification. Like the targets above, they are release 1.2's figures
-(S15, read again in S18); S19's are in `runs/s19.rst`.
+specification, from S20 like the targets above.
 
 | Figure | Base | ECO | B | B at ECO | Measured by |
 |---|---|---|---|---|---|
-| Power (workload at the period) | 143.3 mW (macros 114.2) | 147.0 mW (116.8) | 143.3 mW (114.2) | 147.0 mW (116.8) | signoff power |
-| Routed instances | 55,457 | 55,457 | 55,504 | 55,504 | signoff placement |
-| Utilization | 50.3% | 50.3% | 50.4% | 50.4% | signoff placement |
-| Hold buffers (S8 had about 3,900) | 1,521 | 1,521 | 1,522 | 1,522 | `scripts/hold_buffers.tcl` |
-| Scan shift | 9 chains, 1,809 bits | same | chain 3 at 986 flops | same as B | `scripts/scan_shift.sh` |
+| Power (workload at the period) | 144.2 mW (macros 114.2) | 147.9 mW (116.7) | 144.2 mW (114.2) | 148.0 mW (116.7) | signoff power |
+| Routed instances | 55,208 | 55,208 | 55,254 | 55,254 | signoff placement |
+| Utilization | 50.6% | 50.6% | 50.6% | 50.6% | signoff placement |
+| Hold buffers (S8 had about 3,900) | 1,584 | 1,584 | 1,585 | 1,585 | `scripts/hold_buffers.tcl` |
+| Scan shift | 9 chains, 1,809 bits | same | chain 3 at 1,018 flops | same as B | `scripts/scan_shift.sh` |
 | Coverage (bar 90%) | 100% lines and branches | same RTL | 100% and 100% | same RTL | signoff coverage |
 | Mutants (bars 85% and 70%) | 30 of 30, 20 of 20 | same RTL | 30 of 30, 19 of 20 | same RTL | signoff mutants |
-| Worst setup path family | F1 filter | F2 filter | F1 filter | F2 filter | `scripts/worst_paths.tcl` |
+| Worst setup path family | position step | F1 filter | position step | F1 filter | `scripts/worst_paths.tcl` |
+
+The worst setup paths were read by `scripts/worst_paths.tcl` at SS on
+each S20 final database (five paths each): the position step
+(`u_sequencer.pixel[1]` to a column step of the previous-frame position
+generator) leads at 1.188 GHz with the F1 filter 3.9 to 4.2 ps behind, and at
+1.2355 GHz the F1 filter leads with the position step 1.5 to 1.8 ps
+behind. No hold paths were read with it in S20.
 
 Control mutant 92 (the reset of `row_last[0]` held off) cannot change any
 output: the row length it keeps is always written again before a check
@@ -303,7 +309,9 @@ overlaps them. Every stage is keyed on the content of its inputs, so a kept
 build folder reuses what has not changed. From a clean checkout S15 took 222
 minutes for the four revisions of release 1.1: 80 of base flow, 33, 33 and
 40 for the three rounds, and 36 for the last revision's checks, sign-off
-and views. C's flow took 106 minutes to its final database in CR1 (55 of
+and views. In S20, `make signoff` of 1d0dd7b took 177 minutes to C's and
+C at ECO's verdicts, and the base from its post-route stage on with its
+three rounds took 146 minutes (`runs/s20.rst`). C's flow took 106 minutes to its final database in CR1 (55 of
 them in routing, 14 of which waiting on the lock) and its round 35.
 
 ## Layout of the repository
