@@ -729,10 +729,10 @@ The outline is a rectangle of about 1.6:1 with the long edge south, sized for
 48% utilization of cells and macros over the core. The first estimate is
 6,500 um2 of cells and 5,250 um2 of macros, which gives about 24,500 um2, or
 198 x 124 um. The outline is fixed at RTL freeze from the synthesized area.
-The frozen RTL synthesizes to 7,502 um2 of cells (with scan flops) and
-5,244 um2 of macros, 12,746 um2 in all, so the core is 205.74 x 129.06 um
-(26,553 um2, 1.59:1, long edge south) and the die, with a 2.16 um margin,
-210.06 x 133.38 um.
+Release 1.0's RTL, from which the outline was fixed, synthesized to 7,502 um2
+of cells (with scan flops) and 5,244 um2 of macros, 12,746 um2 in all, so the
+core is 205.74 x 129.06 um (26,553 um2, 1.59:1, long edge south) and the die,
+with a 2.16 um margin, 210.06 x 133.38 um.
 
 All fill, vector, credit and pixel pins are on the south edge, west to east
 in the hub's order: previous-frame fill, next-frame fill, vector link, slot

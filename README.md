@@ -319,7 +319,7 @@ them in routing, 14 of which waiting on the lock) and its round 35.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, design review, verification plan, integration notes |
-| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `hyrrokkin_mc` |
+| `rtl/` | SystemVerilog RTL, one module per file, top `hyrrokkin_mc` |
 | `models/` | simulation models of the two macros and of the clock gate |
 | `model/` | bit-exact Python reference model, its tests and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
